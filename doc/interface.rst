@@ -465,4 +465,4 @@ Test
      - 1 shifts the scan chains and enables every clock gate.
    * - ``scan_in``, ``scan_out``
      - both
-     - One bit a chain. The top has 8 x 32 tile chains and 16 of its own. Each tile chain runs from a top port to a top port. ``scan_out`` is 0 until the chains are stitched.
+     - One bit a chain. The top has 8 x 32 tile chains and 12 of its own. Each tile chain runs from a top port to a top port. ``scan_out`` is 0 until the chains are stitched.

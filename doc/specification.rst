@@ -158,7 +158,7 @@ Test
 ----
 
 Every flop except synchronizer stages is a scan flop, in chains of at most 400 flops, balanced within 5% over the whole cluster, tile and top chains alike.
-Each tile has 32 chains, each from a top port to a top port, and the top has 16 of its own.
+Each tile has 32 chains, each from a top port to a top port, and the top has 12 of its own, so that its chains of about 380 flops match the tiles' 372.
 Clock gates take ``scan_en`` on their test pin, and ``scan_en`` gets a buffer tree.
 In ``shift`` (``test_mode`` 1, ``scan_en`` 1), ``scan_clk`` reaches both domains through the two clock muxes, so every scan flop shifts on one clock and no lock-up latch is needed.
 
