@@ -9,6 +9,7 @@ all: final-cfg_tile final-cfg_top
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/reset.mk
 include protocol/model.mk
 include scripts/checks.mk
 include ci.mk

@@ -7,15 +7,20 @@ SIGNOFF ?= signoff
 .PHONY: ci ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -k -j3 ci-function-cfg_top ci-function-cfg_tile ci-layout
+	$(MAKE) --no-print-directory -k -j3 ci-function-cfg_top ci-function-cfg_tile ci-layout ci-reset-x
 
 define ci_function
 ci-function-$(1):
 	@mkdir -p $$(CI_OUT)
-	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants --out $$(CI_OUT)/function_$(1) \
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $$(CI_OUT)/function_$(1) \
 	  > $$(CI_OUT)/function_$(1).log 2>&1; status=$$$$?; cat $$(CI_OUT)/function_$(1).log; exit $$$$status
 endef
 $(foreach level,cfg_tile cfg_top,$(eval $(call ci_function,$(level))))
+
+# The four-state reset check on the RTL, and on copies that have lost a reset, where it must fail
+.PHONY: ci-reset-x
+ci-reset-x:
+	$(MAKE) --no-print-directory reset-x reset-x-cases
 
 # Each level is built once; its checks then run side by side, and a failing check stops none of the others.
 CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile eqcheck-cfg_tile early-cfg_tile check-floorplan-cfg_tile
