@@ -12,6 +12,7 @@ include tb/bench.mk
 include tb/reset.mk
 include protocol/model.mk
 include scripts/checks.mk
+include scripts/scan.mk
 include ci.mk
 
 clean:

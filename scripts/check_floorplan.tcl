@@ -322,7 +322,7 @@ if {"orientation" in $groups} {
 
 # SCAN
 # Every flop but the synchronizer stages is a scan flop, on a chain of at most 400 from a scan_in port to a scan_out
-# port, the chains within 5% of each other
+# port, the chains within 5% of each other over the whole cluster
 if {"scan" in $groups} {
   set keep [expr {[info exists ::block::scan_keep] ? $::block::scan_keep : {}}]
   set plain {}
@@ -345,28 +345,33 @@ if {"scan" in $groups} {
   item scan/flops [expr {![llength $plain]}] "$scan_count scan flops, [llength $plain] plain flops outside the synchronizers [lrange $plain 0 2]"
   item scan/synchronizers [expr {![llength $scanned_stages]}] "[llength $scanned_stages] synchronizer stages made scan flops [lrange $scanned_stages 0 2]"
 
+  # Flops from a net to a scan_out port, and that port, or nothing where the chain is open
+  proc chain_from {net} {
+    set length 0
+    while {$length <= 10 * $::max_chain} {
+      lassign [next_on_chain $net] kind found
+      if {$kind eq "port"} { return [list $length $found] }
+      if {$kind ne "flop"} break
+      incr length
+      set out [$found findITerm QN]
+      if {$out eq "NULL"} { set out [$found findITerm Q] }
+      set net [$out getNet]
+      if {$net eq "NULL"} break
+    }
+    return {}
+  }
+
   set lengths {}
   set broken {}
+  set through_tiles {}
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
-    if {[tile_pin_of $bterm] ne ""} continue
-    set net [$bterm getNet]
-    set length 0
-    set end ""
-    while {$end eq "" && $length <= 10 * $max_chain} {
-      lassign [next_on_chain $net] kind found
-      if {$kind eq "port"} {
-        set end $found
-      } elseif {$kind eq "flop"} {
-        incr length
-        set out [$found findITerm QN]
-        if {$out eq "NULL"} { set out [$found findITerm Q] }
-        set net [$out getNet]
-        if {$net eq "NULL"} break
-      } else {
-        break
-      }
+    set pin [tile_pin_of $bterm]
+    if {$pin ne ""} {
+      lappend through_tiles $bit $pin
+      continue
     }
+    lassign [chain_from [$bterm getNet]] length end
     if {$end eq "" || $length == 0} {
       lappend broken "scan_in\[$bit\]"
     } else {
@@ -376,12 +381,63 @@ if {"scan" in $groups} {
   set stitched [tcl::mathop::+ 0 {*}$lengths]
   item scan/stitched [expr {[llength $lengths] && ![llength $broken] && $stitched == $scan_count}] \
     "[llength $lengths] chains hold $stitched of $scan_count scan flops, [llength $broken] chains open [lrange $broken 0 2]"
-  if {[llength $lengths]} {
-    set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    item scan/length [expr {$longest <= $max_chain}] "longest chain $longest flops, at most $max_chain"
-    item scan/balance [expr {$longest - $shortest <= $chain_balance * $longest}] \
-      "chains of $shortest to $longest flops, within [expr {round(100 * $chain_balance)}]%"
+
+  # The top's chains through the tiles, each the tile's own chain, walked in the tile's layout, and the top's part after it.
+  # The tile's layout is read into a database of its own, so that its cells stay apart from the top's.
+  set cluster $lengths
+  set tile_problems {}
+  if {$block_name eq "cfg_top"} {
+    if {![info exists ::env(CHECK_TILE_DEF)] || ![file exists $::env(CHECK_TILE_DEF)]} {
+      lappend tile_problems "no tile layout in CHECK_TILE_DEF"
+    } else {
+      set tile_db [odb::dbDatabase_create]
+      foreach lef $::env(CHECK_TILE_LEFS) {
+        odb::read_lef $tile_db $lef
+      }
+      odb::read_def [$tile_db getTech] $::env(CHECK_TILE_DEF)
+      set tile_block [[$tile_db getChip] getBlock]
+      set tile_chains {}
+      foreach bterm [$tile_block getBTerms] {
+        if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
+          dict set tile_chains $bit [chain_from [$bterm getNet]]
+        }
+      }
+      set tile_lengths [lsort -integer [lmap {bit chain} $tile_chains { if {![llength $chain]} continue; lindex $chain 0 }]]
+      puts "INFO scan: [llength $tile_lengths] of [dict size $tile_chains] tile chains closed, of\
+        [lindex $tile_lengths 0] to [lindex $tile_lengths end] flops in $::env(CHECK_TILE_DEF)"
+      foreach {bit pin} $through_tiles {
+        set inst [$pin getInst]
+        regexp {\[(\d+)\]$} [[$pin getMTerm] getName] -> inner
+        set inner_length ""
+        set outer {}
+        if {[dict exists $tile_chains $inner]} {
+          lassign [dict get $tile_chains $inner] inner_length inner_end
+          set out [expr {$inner_end eq "" ? "NULL" : [$inst findITerm $inner_end]}]
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            set outer [chain_from [$out getNet]]
+          }
+        }
+        if {$inner_length eq "" || $inner_length == 0 || ![llength $outer]} {
+          lappend tile_problems "scan_in\[$bit\] open through [$inst getName]"
+        } else {
+          lappend cluster [expr {$inner_length + [lindex $outer 0]}]
+        }
+      }
+      if {![llength $through_tiles]} {
+        lappend tile_problems "no scan_in port reaches a tile"
+      }
+    }
+  }
+
+  if {[llength $cluster]} {
+    set longest [tcl::mathfunc::max {*}$cluster]
+    set shortest [tcl::mathfunc::min {*}$cluster]
+    set scope [expr {$block_name eq "cfg_top" ? "[llength $cluster] chains of the cluster ([llength $lengths] the top's own)" : "[llength $cluster] chains"}]
+    set missing [expr {[llength $tile_problems] ? ", tile chains missing: [join [lrange $tile_problems 0 2] {, }]" : ""}]
+    item scan/length [expr {$longest <= $max_chain && $missing eq ""}] \
+      "longest of $scope $longest flops, at most $max_chain$missing"
+    item scan/balance [expr {$longest - $shortest <= $chain_balance * $longest && $missing eq ""}] \
+      "$scope of $shortest to $longest flops, within [expr {round(100 * $chain_balance)}]%$missing"
   }
 }
 

@@ -29,10 +29,14 @@ check-floorplan-cfg_tile:
 	$(call check_floorplan,cfg_tile,placed,$(BUILD)/cfg_tile/flow/placed.def,$(CHECK_KIT_LEFS))
 	$(if $(wildcard $(BUILD)/cfg_tile/flow/final.def),$(call check_floorplan,cfg_tile,final,$(BUILD)/cfg_tile/flow/final.def,$(CHECK_KIT_LEFS)))
 
+# The cluster's chain balance counts the tile's chains in its own last layout
+CHECK_TILE_SCAN = CHECK_TILE_DEF=$(firstword $(wildcard $(BUILD)/cfg_tile/flow/final.def) $(BUILD)/cfg_tile/flow/placed.def) \
+                  CHECK_TILE_LEFS="$(CHECK_KIT_LEFS)"
+
 check-floorplan-cfg_top: SHELL := /bin/bash
 check-floorplan-cfg_top:
-	$(call check_floorplan,cfg_top,placed,$(BUILD)/cfg_top/flow/placed.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS))
-	$(if $(wildcard $(BUILD)/cfg_top/flow/final.def),$(call check_floorplan,cfg_top,final,$(BUILD)/cfg_top/flow/final.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS)))
+	$(call check_floorplan,cfg_top,placed,$(BUILD)/cfg_top/flow/placed.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN))
+	$(if $(wildcard $(BUILD)/cfg_top/flow/final.def),$(call check_floorplan,cfg_top,final,$(BUILD)/cfg_top/flow/final.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN)))
 
 # East tile 5 placed R0 instead of MY: the check must fail on its orientation
 check-floorplan-cases:
