@@ -13,6 +13,7 @@ include tb/reset.mk
 include protocol/model.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/layout_checks.mk
 include ci.mk
 
 clean:

@@ -153,6 +153,7 @@ West tiles are placed R0 and east tiles MY, so the PE ports on each tile's outer
 * Channels between tiles of a stack, and between each stack and the spine, are plain and at most 10 um wide.
 * Spine: full height, about 48 um wide. Memory and register pins at its south end. Ingress, CRC, parser and registers lie at the south end, the stations at each tile pair, and the commit controller at the middle.
 * Tiles route on M1 to M6 with power pins on M6. The top routes on M1 to M7, and M8 and M9 carry power only.
+* At most 25% of the cells at each level, and of the whole cluster, may be SLVT. LVT is unrestricted.
 
 Test
 ----
