@@ -14,6 +14,7 @@ include protocol/model.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/layout_checks.mk
+include scripts/power_checks.mk
 include ci.mk
 
 clean:
