@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/layout_checks.mk
 include scripts/power_checks.mk
+include scripts/timing.mk
 include ci.mk
 
 clean:

@@ -164,4 +164,4 @@ Clock gates take ``scan_en`` on their test pin, and ``scan_en`` gets a buffer tr
 In ``shift`` (``test_mode`` 1, ``scan_en`` 1), ``scan_clk`` reaches both domains through the two clock muxes, so every scan flop shifts on one clock and no lock-up latch is needed.
 
 Capture (``test_mode`` 1, ``scan_en`` 0) runs the functional paths between the core and register domains with ``scan_clk`` on both sides of the two muxes.
-Neither sign-off mode times that arrangement, so the flat timing script has a capture case with setup and hold at both corners, and its misses are fixed in the layout.
+The scan flop's setup and hold checks on its data input do not depend on ``scan_en`` in the kit's timing views, so ``shift`` already times these paths on ``scan_clk``. The flat timing script still has a capture case of its own, with setup and hold at both corners, and its misses are fixed in the layout.
