@@ -342,6 +342,7 @@ PE write ports
 
 A write is accepted in a cycle where ``pe_write_valid`` and ``pe_write_ready`` are both 1.
 While ``pe_write_valid`` is 1 and the write is not accepted, slot and data hold.
+While ``pe_write_valid`` is 0, slot and data carry no meaning and may change.
 Each port takes at most one write per cycle.
 ``pe_commit`` is never 1 in a cycle with ``pe_write_valid`` at 1 for the same image, because the commit follows ``done``.
 The tile has the same ports for its eight PEs (``pe_write_valid[7:0]`` and so on).

@@ -148,12 +148,12 @@ Tile budgets
      - -25, 400 ps
    * - ``pe_write_ready``
      - PE
-     - -25, 260 ps
+     - -25, 300 ps
      -
    * - ``pe_write_valid``, ``pe_write_slot``, ``pe_write_data``, ``pe_commit``
      - PE
      -
-     - -25, 260 ps
+     - -25, 300 ps
    * - ``scan_in``, ``scan_out``
      - the top's scan ports, static in functional use
      - -25, 200 ps
@@ -171,8 +171,10 @@ The tile keeps 666.665 - 20 - 400 = 247 ps for an input buffer and a register's 
 Reset. The tile's ``rst_n`` clears every register synchronously, so it fans out to about 12,000 registers.
 The top's last reset stage sits beside the tile, so the budget is 300 ps, and the tile keeps 347 ps for its buffer tree.
 
-PE ports. The top's 235 ps plus the 25 ps of skew gives 260 ps.
-The channel between the tile and the die edge is at most 10 um, so the top adds no delay of note.
+PE ports. The top's 235 ps plus the 25 ps of skew gives 260 ps, and the derates add about 40 ps, so the tile takes 300 ps.
+The tile alone derates only its own share of the clock delay. Across the hierarchy the reference register's late arrival and the tile register's early arrival each carry 5% of the whole sum of shares, about 500 ps at SS, so the top's share costs about 2 x 5% x 325 = 33 ps, and the port buffer in the edge strip about 8 ps.
+Flat timing with the earlier 260 ps showed it: ``pe_write_ready`` paths had +28 ps in the tile alone and -10 ps flat.
+The channel between the tile and the die edge is at most 10 um, so the top adds no wire delay of note.
 
 Scan. In ``func`` the chains are idle but still timed.
 The top gives its scan ports 200 ps, the route to the farthest tile is about 450 um (about 200 ps at SS), and with the skew that is 425 ps, inside the tile's 450 ps.

@@ -57,8 +57,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "pe_*"
 modes = ["func"]
-input_ns = [0.0, 0.260]
-output_ns = [0.0, 0.260]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
