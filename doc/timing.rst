@@ -148,7 +148,7 @@ Tile budgets
      - -25, 400 ps
    * - ``pe_write_ready``
      - PE
-     - -25, 300 ps
+     - -10, 300 ps
      -
    * - ``pe_write_valid``, ``pe_write_slot``, ``pe_write_data``, ``pe_commit``
      - PE
@@ -174,6 +174,7 @@ The top's last reset stage sits beside the tile, so the budget is 300 ps, and th
 PE ports. The top's 235 ps plus the 25 ps of skew gives 260 ps, and the derates add about 40 ps, so the tile takes 300 ps.
 The tile alone derates only its own share of the clock delay. Across the hierarchy the reference register's late arrival and the tile register's early arrival each carry 5% of the whole sum of shares, about 500 ps at SS, so the top's share costs about 2 x 5% x 325 = 33 ps, and the port buffer in the edge strip about 8 ps.
 Flat timing with the earlier 260 ps showed it: ``pe_write_ready`` paths had +28 ps in the tile alone and -10 ps flat.
+For hold the tile takes -10 ps rather than -25 ps. At FF the tiles' registers come within 4 ps of the top's mean arrival in flat timing, and the port buffer in the edge strip adds at least 10 ps, so ``pe_write_ready`` never reaches a tile pin 10 ps ahead of the tile's registers. With -25 ps the tile padded every one of these paths with hold buffers that cost about 50 ps at SS, and flat timing still showed 13 to 27 ps of hold slack on them.
 The channel between the tile and the die edge is at most 10 um, so the top adds no wire delay of note.
 
 Scan. In ``func`` the chains are idle but still timed.
