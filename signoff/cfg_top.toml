@@ -111,11 +111,6 @@ what = "constant_output"
 names = ["cm_req_addr[0]", "cm_req_addr[1]", "cm_req_addr[2]", "cm_req_addr[3]", "cm_req_addr[4]", "cm_req_addr[5]"]
 reason = "requests start on a 64-byte beat, so the low six address bits are always 0"
 
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY or SLVERR, whose low bits are both 0"
-
 [[rebuilt]]
 committed = "signoff/cfg_top_power.toml"
 built = "build/bump/cfg_top_sources.toml"
