@@ -16,6 +16,7 @@ include scripts/scan.mk
 include scripts/layout_checks.mk
 include scripts/power_checks.mk
 include scripts/timing.mk
+include scripts/proofs.mk
 include ci.mk
 
 clean:

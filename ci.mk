@@ -17,10 +17,11 @@ ci-function-$(1):
 endef
 $(foreach level,cfg_tile cfg_top,$(eval $(call ci_function,$(level))))
 
-# The four-state reset check on the RTL, and on copies that have lost a reset, where it must fail
+# The four-state reset check on the RTL, and on copies that have lost a reset, where it must fail, and the proof
+# behind the reset synchronizers' exception in test mode
 .PHONY: ci-reset-x
 ci-reset-x:
-	$(MAKE) --no-print-directory reset-x reset-x-cases
+	$(MAKE) --no-print-directory reset-x reset-x-cases prove-reset-bypass prove-reset-bypass-case
 
 # Each level is built once; its checks then run side by side, and a failing check stops none of the others.
 CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile eqcheck-cfg_tile early-cfg_tile check-floorplan-cfg_tile scan-shift-cfg_tile scan-shift-cases \
