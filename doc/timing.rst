@@ -160,7 +160,7 @@ Tile budgets
      - -25, 200 ps
    * - every port in ``shift``
      -
-     - -25, 1500 ps
+     - -25 (-10 for ``pe_write_ready``), 1500 ps
      - -25, 1500 ps
 
 Spine links. Each hop between a tile and a spine register must fit one cycle over about 200 um of wire.
@@ -179,7 +179,7 @@ The channel between the tile and the die edge is at most 10 um, so the top adds 
 
 Scan. In ``func`` the chains are idle but still timed.
 The top gives its scan ports 200 ps, the route to the farthest tile is about 450 um (about 200 ps at SS), and with the skew that is 425 ps, inside the tile's 450 ps.
-In ``shift`` the top gives each port 1000 ps of the 5 ns cycle, and the tile's 1500 ps leave 475 ps for the route.
+In ``shift`` the top gives each port 1000 ps of the 5 ns cycle, and the tile's 1500 ps leave 475 ps for the route. The minimum delays are those of ``func`` (-10 ps for ``pe_write_ready``, -25 ps for the rest).
 
 Top budgets
 -----------
