@@ -4,15 +4,15 @@ cfg_tile,bench_peak_end_ns,4326
 cfg_tile,bench_peak_start_ns,704
 cfg_tile,bench_peak_writes_per_port_cycle,0.9938
 cfg_tile,bench_reload_cycles,194
-cfg_tile,cell_area_um2,7437.36
+cfg_tile,cell_area_um2,7512.78
 cfg_tile,core_area_um2,11783.3
 cfg_tile,die_area_um2,12286.5
 cfg_tile,excepted_endpoints,0
 cfg_tile,exceptions,2
-cfg_tile,hold_slack_ns,0.007359
+cfg_tile,hold_slack_ns,0.004679
 cfg_tile,period_ns,0.666665
-cfg_tile,power_mw,42.6672
-cfg_tile,setup_slack_ns,0.013372
-cfg_tile,synth_cells,31889
+cfg_tile,power_mw,42.9562
+cfg_tile,setup_slack_ns,0.002721
+cfg_tile,synth_cells,32085
 cfg_tile,timed_endpoints,48824
-cfg_tile,wire_length_um,239166
+cfg_tile,wire_length_um,241508
