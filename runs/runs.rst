@@ -94,3 +94,91 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 4,535
      - ``tile_signoff_first.rst``
+   * - tile-4
+     - tile
+     - ``0a83db9``
+     - final
+     - 1.5
+     - 0.0
+     - 3.7
+     - 0
+     - 0
+     - 7,484
+     - ``flat_timing_first.rst``
+   * - tile-5
+     - tile
+     - ``50391dc``
+     - final
+     - 0.3
+     - 0.0
+     - 6.8
+     - 0
+     - 0
+     - 7,513
+     - ``flat_timing_first.rst``
+   * - top-5
+     - top
+     - ``82d90c5``
+     - final
+     - 15.9
+     - 0.0
+     - 4.8
+     - 8
+     - 0
+     - 4,390
+     - ``top_signoff_first.rst``
+   * - top-6
+     - top
+     - ``0a83db9``
+     - final
+     - -1,153.4
+     - -132,350
+     - 4.6
+     - 11
+     - 0
+     - 4,493
+     - ``flat_timing_first.rst``
+   * - top-7
+     - top
+     - ``0a83db9``
+     - final
+     - -2.0
+     - -3.7
+     - 0.9
+     - 16
+     - 0
+     - 4,511
+     - ``top_signoff_first.rst``
+   * - top-9
+     - top
+     - ``d084c0f``
+     - final
+     - 5.6
+     - 0.0
+     - 1.8
+     - 1
+     - 0
+     - 4,550
+     - ``flat_timing_first.rst``
+   * - top-10
+     - top
+     - ``d084c0f``
+     - final
+     - -37.2
+     - -3,950
+     - -131.6
+     - 4
+     - 0
+     - 4,512
+     - ``flat_timing_first.rst``
+   * - top-11
+     - top
+     - ``(this commit)``
+     - final
+     - 8.6
+     - 0.0
+     - 0.9
+     - 3
+     - 0
+     - 4,732
+     - ``flat_timing_first.rst``

@@ -97,8 +97,40 @@ if {$missing} {
 }
 
 # CONSTRAINTS
+# Port budgets count from the mean clock arrival at the top's own registers, as the top's sign-off takes them.
+# Flat, at_mean_arrival would rank the tiles' registers too, and move the reference by up to 15 ps, so the
+# constraints are read with a reference of the same kind chosen among the top's registers alone.
+proc top_mean_arrival {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_tile* [lindex [split $name /] 0]] || ![kit::is_register [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> seen early late] && $seen eq $clock} {
+      lappend times [list [expr {($early + $late) / 2.0}] $name]
+    }
+  }
+  if {![llength $times]} { error "no register of the top on $clock" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap time $times { lindex $time 0 }]] / [llength $times]}]
+  set nearest [lindex [lsort -real -index 0 [lmap time $times { list [expr {abs([lindex $time 0] - $mean)}] [lindex $time 1] }]] 0 1]
+  say [format "  reference       %s for %s, %.1f ps from the mean of %d top registers" $nearest $clock \
+    [lindex [lsort -real -index 0 [lmap time $times { expr {abs([lindex $time 0] - $mean)} }]] 0] [llength $times]]
+  list -clock $clock -reference_pin [get_pins $nearest]
+}
+
+set constraints [file join $out constraints.sdc]
+set in [open [dict get $inputs constraints]]
+set text [read $in]
+close $in
+set count [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+if {!$count} { fail constraints "no port budget counts from at_mean_arrival in [dict get $inputs constraints]" }
+set file [open $constraints w]
+puts -nonewline $file $text
+close $file
+
 set ::clock_tree_built 1
-attempt constraints { read_sdc [dict get $inputs constraints] }
+attempt constraints { read_sdc $constraints }
 set_propagated_clock [all_clocks]
 
 # A register without a clock, or an endpoint inside a tile without a check, would go untimed. The top's own

@@ -1,0 +1,29 @@
+Top: first whole sign-off run, and the GDS of the mirrored tiles
+================================================================
+
+The first whole ``signoff run signoff/cfg_top.toml`` was made on run top-5, the top with twelve scan chains of its own and the ECO that repairs hold only where it is negative (commit ``82d90c5``), with the tile of run tile-3.
+It was stopped during DRC, because LVS had already shown that the GDS was wrong, so it has no verdict.
+Before that, 24 checks passed, among them equiv, rtl, bench, coverage, mutants, gatesim, crossings, clocks, electrical, sdc, exceptions, constrained, grid, macros, routing, power and ir, and three failed:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 26 s
+         fail listed: 2 [[allow]] names that match no finding: constant_output s_axi_bresp[0], constant_output s_axi_rresp[0]
+   FAIL  slack        34 of 36 items passed, 110 s
+         fail hold/shift/TT: -0.005379 ns (at least 0), rst_n to u_reset.u_core_sync.stage1$_DFF_P_/D; 1 of 10526 endpoints miss
+         fail hold/shift/FF: -0.009645 ns (at least 0), rst_n to u_reset.u_core_sync.stage1$_DFF_P_/D; 1 of 10526 endpoints miss
+   FAIL  lvs          1 of 3 items passed, 327 s
+         fail gds/cells: 8 cells differ between the GDS and the database: u_tile4 (cfg_tile) is not at its place in the GDS, ...
+
+The grid analysis at the bumps read 1.39% on VDD and 1.06% on VSS at peak power, with each tile at the 42.67 mW of its own run.
+
+Diagnosis and fixes:
+
+* LVS. The GDS merge gave the reader the tile's LEF by a relative path, which it resolves from the DEF's folder. It found no ``cfg_tile`` macro, made a dummy, and mirrored the four east tiles about their origin instead of their outline, so they lay over the spine (60.3 to 150.8 um instead of 150.8 to 241.3 um). The merge now passes full paths, stops on a missing LEF, and the make rules fail where the reader reports a cell missing from the LEFs. With that, LVS passes (run top-7).
+* Structure. The response registers keep their low bit, which is always 0, as a register rather than a constant, so the two outputs are no longer constant and their ``[[allow]]`` entry went.
+* Slack in ``shift``. The reset synchronizers' first stages sample the reset ports in test mode as well, although each reset mux then passes the port and leaves the synchronizer's output unread. The shift constraints (and the capture case of flat timing) no longer check hold into those two stages, with that reason written beside the exception.
+
+A second run on top-7 with ``--only slack,exceptions,structure,lvs`` then passed structure and LVS, and read ``func`` SS setup +7.0 ps with every other mode and corner met but ``shift`` FF hold at -2.4 ps, on seven paths from ``cm_rsp_data`` into the skid buffer.
+The flow had timed the ports only against ``clk``, while ``shift`` times them against ``scan_clk``, whose mean arrival differs. The flow constraints now add the test controller's budgets against ``scan_clk`` to every port, so that hold is repaired against both clocks.
+
+Not run on these layouts: DRC of the top.
