@@ -115,32 +115,36 @@ The drops of the two levels add, so the budget is shared out:
 The tile's own drop is small, since its M6 pins sit over all of it.
 Most of the budget goes to the top, where one bump per rail may serve a large part of a tile.
 
-Estimate
---------
+Per-instance report
+-------------------
 
-``make ir-cfg_top`` runs the grid analysis on the latest placed stage with the bumps as 20 um sources, each tile drawing the plan's peak estimate of 27 mW (``TILE_POWER_MW``) and the spine's cells what the timer gives at an input activity of 0.5 (``IR_ACTIVITY``).
-This stands in for sign-off until the peak workload's activity is read, and uses the same sheet resistances (M8 and M9 as M7).
+``make ir-report`` runs the grid analysis on the routed top at TT with the bumps as 20 um sources and writes the drop of each tile instance and rail at 1.25 times peak power (``build/ir_report/ir/reports/ir_instances.txt``).
+Each tile draws the power that the tile's sign-off power check measured in the workload's peak window (``TILE_SIGNOFF_POWER_MW``), spread evenly over pieces of its M6 supply pins, so the drop is read along each pin.
+The spine's cells draw what the timer gives at an input activity of 0.5 with the extracted wires.
+Static drop is linear in current, so the analysis runs at peak power and every drop is scaled by 1.25. The tile's own drop is its sign-off figure, scaled the same way, and is added to the top's drop at that instance.
+``make ir-report-cases`` shows the report failing with tiles at 100 mW and with the tile's sign-off report missing.
+
+Run top-11 with the tile of run tile-5 (42.96 mW at TT) gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Input activity of the spine
-     - Spine power
-     - VDD drop
-     - VSS drop
-     - Worst tile (either rail)
-   * - 0.5
-     - 49 mW
-     - 0.93%
-     - 1.06%
-     - 0.72% (``u_tile7``, VSS)
-   * - 1.0
-     - 62 mW
-     - 1.14%
-     - 1.35%
-     - 0.73% (``u_tile4``, VSS)
+   * - Rail
+     - Top at the worst tile
+     - Tile's own
+     - Sum at 1.25 times peak
+     - Spine's cells
+   * - VDD
+     - 1.138% (``u_tile0``)
+     - 0.327%
+     - 1.465%
+     - 1.535%
+   * - VSS
+     - 1.431% (``u_tile7``)
+     - 0.315%
+     - 1.746%
+     - 1.498%
 
-These ran on the routed top with the eight tiles at 27 mW each (216 mW), the estimate at SS Liberty for the spine, and sources at the bump centres rather than at the strap crossings.
-The worst drops are on cells of the spine between bumps, and the tiles' pins see 0.4% to 0.73%.
-An earlier grid with M5 and M6 at a 10.8 um pitch dropped 2.7% at the same load, nearly all of it in the rails on their way to the M5 straps, which set the M5 pitch at 2.16 um.
-
+The worst drops lie at the die's corners and between bumps at the south end of the spine, where the port buffers and the ingress draw most.
+Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 1.39% on VDD and 1.06% on VSS at peak power on run top-5.
+An earlier grid with M5 and M6 at a 10.8 um pitch dropped 2.7% at the plan's 27 mW a tile, nearly all of it in the rails on their way to the M5 straps, which set the M5 pitch at 2.16 um.
