@@ -165,3 +165,11 @@ In ``shift`` (``test_mode`` 1, ``scan_en`` 1), ``scan_clk`` reaches both domains
 
 Capture (``test_mode`` 1, ``scan_en`` 0) runs the functional paths between the core and register domains with ``scan_clk`` on both sides of the two muxes.
 The scan flop's setup and hold checks on its data input do not depend on ``scan_en`` in the kit's timing views, so ``shift`` already times these paths on ``scan_clk``. The flat timing script still has a capture case of its own, with setup and hold at both corners, and its misses are fixed in the layout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0a83db9``, after the first full pass through layout, sign-off and flat timing at both levels.
+A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit and listed in the review table.
+
+At freeze the tile measures 90.504 x 135.756 um (12,286 um2, core 11,783 um2) at 64.2% final utilization, the spine with its two channels of 5.040 um 58.032 x 555.264 um (32,223 um2) between the stacks, and the die 243.648 x 555.264 um (135,289 um2), with channels of 2.484 um between the tiles of a stack.

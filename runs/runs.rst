@@ -173,7 +173,7 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - ``flat_timing_first.rst``
    * - top-11
      - top
-     - ``(this commit)``
+     - ``f7de44b``
      - final
      - 8.6
      - 0.0
@@ -182,3 +182,25 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 4,732
      - ``flat_timing_first.rst``
+   * - top-12
+     - top
+     - ``f5da1f4``
+     - final
+     - 8.6
+     - 0.0
+     - 0.7
+     - 3
+     - 0
+     - 4,737
+     - ``top_signoff_first.rst``
+   * - top-13
+     - top
+     - ``fd922e5``
+     - final
+     - 8.6
+     - 0.0
+     - 2.3
+     - 3
+     - 0
+     - 4,737
+     - ``top_signoff_first.rst``

@@ -27,3 +27,20 @@ A second run on top-7 with ``--only slack,exceptions,structure,lvs`` then passed
 The flow had timed the ports only against ``clk``, while ``shift`` times them against ``scan_clk``, whose mean arrival differs. The flow constraints now add the test controller's budgets against ``scan_clk`` to every port, so that hold is repaired against both clocks.
 
 Not run on these layouts: DRC of the top.
+
+Second whole run
+----------------
+
+The second whole run, on top-11 at commit ``f5da1f4`` with the tile of run tile-5, passed 29 checks, DRC (280 of 1,400 windows, 20 minutes), LVS, levels, ir (1.40%) and power (368.6 mW) among them, and failed slack and record:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 86 s
+         fail hold/shift/FF: -0.000306 ns (at least 0), cm_rsp_valid to u_reader.head_remaining[13]$_DFFE_PP_/D; 2 of 10524 endpoints miss, by 0.000521 ns in all
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for cfg_top: run once with --record, and commit it
+
+The ECO had repaired hold only where it was negative, and had left these endpoints at +0.6 ps in the flow's own view.
+A hold margin of 2 ps in the ECO added nothing there (top-12), because each buffer would have taken more setup at SS than these paths have.
+The ECO now swaps LVT cells on such paths to their RVT twins where setup keeps 10 ps, which adds a few picoseconds at both corners on the same wires: six cells, and the flow's hold went from +0.6 to +2.3 ps (top-13).
+
