@@ -1,6 +1,6 @@
 # LAYOUT TARGETS
 
-LAYOUT_CHECK_OPENROAD ?= openroad
+LAYOUT_CHECK_OPENROAD ?= $(PNR)
 LAYOUT_CHECK_DIR       = $(BUILD)/layout_checks
 LAYOUT_CHECK_MODES     = func shift
 LAYOUT_CHECK_CORNERS   = slow fast
