@@ -45,3 +45,45 @@ tile-3's figures come from ``signoff run signoff/cfg_tile.toml --only power,ir``
 The tile's power in the peak window is 42.7 mW at TT, against the plan's estimate of about 27 mW, so the top's grid must be judged again at the measured figure.
 The new tile views moved the top's routed setup from +5.5 ps to -9.1 ps (run top-4, four paths into the skid buffer after the routed ECO round, +9.1 ps after detailed routing, +44.2 ps at placement). That miss stands in the pending list.
 Not run on tile-3: the whole sign-off run.
+
+Recorded runs
+-------------
+
+The tile's whole run on tile-3's layout at commit ``82d90c5`` gave SIGNOFF PASS with 26 checks passed, and was recorded in ``runs/signoff.csv``.
+Flat timing then changed the tile's PE budgets (``flat_timing_first.rst``), and each new layout had a whole run of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Commit
+     - Verdict
+     - Setup / hold (ps)
+     - Power (mW)
+     - Own drop
+   * - tile-3
+     - ``82d90c5``
+     - PASS
+     - +13.4 / +7.4
+     - 42.67
+     - 0.25%
+   * - tile-4
+     - ``0a83db9``
+     - PASS
+     - +0.6 / +1.4
+     - 43.08
+     - 
+   * - tile-5
+     - ``50391dc``
+     - FAIL, slack: ``shift`` FF hold -2.0 ps on ``pe_write_ready``
+     - 
+     - 
+     - 
+   * - tile-5
+     - ``715ca2b``
+     - PASS, recorded
+     - +2.7 / +4.7
+     - 42.96
+     - 0.26%
+
+The run at ``50391dc`` stopped after its slack check: the tile's ``shift`` constraints still let ``pe_write_ready`` change 25 ps ahead of the tile's registers, while the flow and ``func`` had moved to 10 ps, so the tile had no hold padding for ``shift``. The ``shift`` constraints now take -10 ps for that port as well (timing note, Tile budgets), and the same layout passed.
