@@ -2,7 +2,8 @@
 # The placed layout of each level against the targets and the flow's settings, and the final one where it exists.
 # A bad case shows that the check fails where it must.
 
-CHECK_OPENROAD ?= $(PNR)
+# OpenROAD, since the chain balance reads the tile's DEF into a second database, which the team's router cannot make
+CHECK_OPENROAD ?= openroad
 CHECK_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 CHECK_KIT_LEFS  = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
