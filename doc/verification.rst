@@ -218,6 +218,32 @@ In the peak window 75% of successive writes at a port are the complement of the 
 The port arbiters of one tile start their lane rotation at different lanes (ports 1, 4 and 7 differ from the others), so no single order of full-mask tokens complements at every port.
 The probe image measures the order at the first port of each tile, and the peak images follow it.
 
+Checks beside the testbench
+---------------------------
+
+Each of these has a make target, and a target ending in ``-cases`` that runs it on a bad input, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``reset-x``
+     - ``reset_x_tb`` starts every data input unknown, holds both resets for their minimum lengths, releases them together, and checks in four states for 254 cycles that no control output of the top (memory and AXI4-Lite handshakes, ``pe_write_valid``, ``pe_commit``) is unknown, and that each payload is known while its valid is 1. ``reset-x-netlist`` runs it on the synthesized netlists.
+     - copies of the RTL without the reset of ``s_axi_bvalid`` or of a port's ``write_valid``
+   * - ``scan-shift-cfg_tile``, ``scan-shift-cfg_top``
+     - Shifts its own pseudo-random sequence into every chain of the routed netlists (the whole cluster at the top, 268 chains) and checks that each comes back after exactly the length and with the polarity that walking the netlist gives, with nothing unknown after the flush.
+     - a tile netlist with one chain's SI and another's SE tied low
+   * - ``prove-reset-bypass``
+     - Proves that with ``test_mode`` at 1 both domain resets equal their ports whatever the synchronizers hold, which the test-mode exception on the synchronizers' first stages rests on.
+     - a copy of the reset block without the bypass
+
+Timing across the hierarchy (``make flat-timing``) and the layout checks are described in the timing note and the floorplan notes.
+The scan shift simulation has no timing, so it cannot show a chain that shifts too early; hold on the chains is left to timing analysis.
+The expected chain lengths come from the same netlist, so a miswired chain that still shifts passes it, and only the balance check sees its length.
+
 Decisions the specification leaves open
 ---------------------------------------
 
@@ -242,7 +268,7 @@ Not covered
 * More than two bad-header events waiting to cross to the register domain. The reader presents a new request at most every second cycle with two outstanding, and the ingress buffer holds two beats, so at most four bad headers come in consecutive cycles, and the register domain takes one every second cycle.
 * A write of 1 to an ``ERROR`` bit in the same cycle as a new event on it, and whether the ``LAST_*`` fields and ``COUNTS`` change in one cycle: neither can be timed from the ports.
 * The two to four register cycles in which ``DESC_FREE`` rises after a request is issued (only its value at idle is checked).
-* ``test_mode``, scan shift, ``scan_out`` and the clock gates' test pins.
+* ``test_mode`` and the clock gates' test pins in the testbench. Scan shift through every chain is covered by the scan shift simulation on the routed netlists, and capture only by timing.
 * Descriptor lengths near 65,535 beats and memory addresses above 1 MiB.
 * ``LANES`` other than 3, since the bench overrides no parameter.
 * Random start states and netlists, which sign-off's gate-level runs cover with the same runs. Nothing is judged before the first core reset has acted.
