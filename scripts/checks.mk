@@ -39,7 +39,8 @@ check-floorplan-cfg_top:
 	$(call check_floorplan,cfg_top,placed,$(BUILD)/cfg_top/flow/placed.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN))
 	$(if $(wildcard $(BUILD)/cfg_top/flow/final.def),$(call check_floorplan,cfg_top,final,$(BUILD)/cfg_top/flow/final.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN)))
 
-# East tile 5 placed R0 instead of MY, and a tile far below its utilization: the check must fail on each
+# East tile 5 placed R0 instead of MY, a tile far below its utilization, and chains of one and two flops: the check
+# must fail on each
 check-floorplan-cases:
 	@mkdir -p $(dir $(CHECK_CASE_LOG))
 	@if CHECK_BLOCK=cfg_top CHECK_GROUPS=orientation CHECK_DEF=tests/cases/top_tile_not_mirrored.def \
@@ -55,3 +56,9 @@ check-floorplan-cases:
 	@grep -q '^FAIL utilization:' $(CHECK_CASE_LOG) || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
 	@grep '^FAIL' $(CHECK_CASE_LOG)
 	@echo "check-floorplan-cases: the tile at low utilization fails as it must"
+	@if CHECK_BLOCK=cfg_tile CHECK_STAGE=final CHECK_GROUPS=scan CHECK_DEF=tests/cases/tile_unbalanced_chains.def \
+	    CHECK_LEFS="$(CHECK_KIT_LEFS)" $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASE_LOG) 2>&1; then \
+	  echo "check-floorplan-cases: the unbalanced chains passed"; exit 1; fi
+	@grep -q '^FAIL scan/balance:' $(CHECK_CASE_LOG) || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CHECK_CASE_LOG)
+	@echo "check-floorplan-cases: the unbalanced chains fail as they must"
