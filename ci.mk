@@ -24,9 +24,9 @@ ci-reset-x:
 	$(MAKE) --no-print-directory reset-x reset-x-cases prove-reset-bypass prove-reset-bypass-case
 
 # Each level is built once; its checks then run side by side, and a failing check stops none of the others.
-CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile eqcheck-cfg_tile early-cfg_tile check-floorplan-cfg_tile scan-shift-cfg_tile scan-shift-cases \
+CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile equivalence-cfg_tile early-cfg_tile check-floorplan-cfg_tile scan-shift-cfg_tile scan-shift-cases \
                   check-layout-cfg_tile check-layout-cases
-CI_TOP_CHECKS  := gate-cfg_top eqcheck-cfg_top early-cfg_top check-floorplan-cfg_top check-floorplan-cases scan-shift-cfg_top \
+CI_TOP_CHECKS  := gate-cfg_top equivalence-cfg_top early-cfg_top check-floorplan-cfg_top check-floorplan-cases scan-shift-cfg_top \
                   check-layout-cfg_top flat-timing flat-timing-cases
 .PHONY: ci-tile-built ci-top-built $(addprefix ci-,$(CI_TILE_CHECKS) $(CI_TOP_CHECKS))
 
