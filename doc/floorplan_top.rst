@@ -140,24 +140,37 @@ Clock tree
 ----------
 
 The clock enters at the south end and passes the test clock mux, which the placer puts in the spine between the first two tile rows.
-The tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views (about 165 ps at SS), so it reaches them earlier than the spine's registers by that delay.
+The tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views (about 185 ps at SS), so it reaches them earlier than the spine's registers by that delay.
 The tree is built from LVT buffers, routed on M6 and M7 and estimated on M7, and its skew is bounded.
-It reaches the spine's registers at about 463 ps at SS and 295 ps at FF, because it must reach the farthest tiles about 165 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
+It reaches the spine's registers at about 524 ps at SS and 343 ps at FF in sign-off (run top-13), because it must reach the farthest tiles about 185 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
 Moving the mux to the south end of the spine made the tree 20 to 35 ps longer, so the mux stays where the placer puts it.
 After the tree, a buffer is put before a tile's clock pin where the tile's registers would otherwise come ahead of the spine's, since a tile early by 12 to 26 ps cost ``pe_write_ready`` about 20 ps.
 
 ``clk`` and ``axi_clk`` are synchronous and timed as one, but their trees are built apart, and the core tree is the longer because it waits for the tiles.
 After the tree is built, LVT delay cells at the ``axi_clk`` port bring the register domain's mean arrival to within 20 ps of the core domain's at both corners. RVT delay cells balanced it at SS but left it 39 ps early at FF.
+The cells stay ahead of the register domain's test mux. The tree builder already balances ``scan_clk`` at the two muxes, so cells behind the mux delayed the register domain twice in ``shift`` and broke hold by 131 ps (run top-10).
+
+Routing and ECO
+---------------
+
+The top routes on M2 to M7 with a global-route capacity cut of 25% on those layers, and the clock on M6 and M7.
+After global routing, setup is repaired to a 20 ps margin and hold to 5 ps at FF, since flat timing and sign-off read port paths up to 15 and 10 ps worse than the flow.
+Hold buffers put in on placement estimates outgrow what the routes need, so those on paths within 20 ps of missing setup are taken out again, as many as the endpoint's hold slack above 12 ps pays for at about 16 ps a buffer, and both repairs run once more.
+The flow's constraints time every port against ``scan_clk`` as well as against its functional clock, with the test controller's budgets, so that hold is repaired for ``shift`` too.
+
+After detailed routing, up to two ECO rounds repair the extracted layout where setup is under its margin or hold under 2 ps: the hold padding is trimmed on setup-critical paths, setup and hold are repaired, only the nets whose pins changed are routed again, and the layout is extracted anew.
+Where hold still lacks a few picoseconds on a path that cannot take a buffer's setup cost, an LVT cell on it goes to its RVT twin if setup keeps 10 ps. That adds a few picoseconds at both corners on the same footprint and wires (six cells in run top-13).
 
 Scan
 ----
 
 The top's own flops are swapped for scan flops at the floorplan, except the two synchronizer stages of each reset.
-After the first placement they are cut into 16 chains of equal length along the spine, from ``scan_in[256+c]`` to ``scan_out[256+c]``, each running north along the west half of its stretch and back along the east half.
+After the first placement they are cut into 12 chains of equal length along the spine (380 or 381 flops, the tiles' chains hold 371 or 372), from ``scan_in[256+c]`` to ``scan_out[256+c]``, each running north along the west half of its stretch and back along the east half.
 The tiles' chains pass straight from a top port to the tile and back.
 
 Checks
 ------
 
 ``make check-floorplan-cfg_top`` holds the placed top to these rules: channel widths and keep-outs, pin sides and PE order, tile orientation and order, scan flops and chain lengths, and the signal and supply layers.
-``make check-floorplan-cfg_tile`` does the same for the tile, and ``make check-floorplan-cases`` shows the check failing on a top whose tile 5 is not mirrored.
+``make check-floorplan-cfg_tile`` does the same for the tile, and ``make check-floorplan-cases`` shows the check failing on a top whose tile 5 is not mirrored, on a tile far below its utilization, and on chains of unequal length.
+The chain balance at the top counts the tiles' chains from the tile's DEF, so it is judged over the whole cluster.
