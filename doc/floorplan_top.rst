@@ -142,7 +142,7 @@ Clock tree
 The clock enters at the south end and passes the test clock mux, which the placer puts in the spine between the first two tile rows.
 The tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views (about 185 ps at SS), so it reaches them earlier than the spine's registers by that delay.
 The tree is built from LVT buffers, routed on M6 and M7 and estimated on M7, and its skew is bounded.
-It reaches the spine's registers at about 524 ps at SS and 343 ps at FF in sign-off (run top-13), because it must reach the farthest tiles about 185 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
+It reaches the spine's registers at about 528 ps at SS and 346 ps at FF in sign-off (run top-15), because it must reach the farthest tiles about 185 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
 Moving the mux to the south end of the spine made the tree 20 to 35 ps longer, so the mux stays where the placer puts it.
 After the tree, a buffer is put before a tile's clock pin where the tile's registers would otherwise come ahead of the spine's, since a tile early by 12 to 26 ps cost ``pe_write_ready`` about 20 ps.
 
@@ -153,13 +153,13 @@ The cells stay ahead of the register domain's test mux. The tree builder already
 Routing and ECO
 ---------------
 
-The top routes on M2 to M7 with a global-route capacity cut of 25% on those layers, and the clock on M6 and M7.
+The top routes on M2 to M7 with a global-route capacity cut of 20% on those layers, and the clock on M6 and M7. A cut of 25% left three gcells in the spine one track over.
 After global routing, setup is repaired to a 20 ps margin and hold to 5 ps at FF, since flat timing and sign-off read port paths up to 15 and 10 ps worse than the flow.
 Hold buffers put in on placement estimates outgrow what the routes need, so those on paths within 20 ps of missing setup are taken out again, as many as the endpoint's hold slack above 12 ps pays for at about 16 ps a buffer, and both repairs run once more.
 The flow's constraints time every port against ``scan_clk`` as well as against its functional clock, with the test controller's budgets, so that hold is repaired for ``shift`` too.
 
-After detailed routing, up to two ECO rounds repair the extracted layout where setup is under its margin or hold under 2 ps: the hold padding is trimmed on setup-critical paths, setup and hold are repaired, only the nets whose pins changed are routed again, and the layout is extracted anew.
-Where hold still lacks a few picoseconds on a path that cannot take a buffer's setup cost, an LVT cell on it goes to its RVT twin if setup keeps 10 ps. That adds a few picoseconds at both corners on the same footprint and wires (six cells in run top-13).
+After detailed routing, up to two ECO rounds repair the extracted layout where setup is under its margin or hold under 4 ps, since sign-off reads hold in ``shift`` up to 3 ps worse than the flow: the hold padding is trimmed on setup-critical paths, setup and hold are repaired, only the nets whose pins changed are routed again, and the layout is extracted anew.
+Where hold still lacks a few picoseconds on a path that cannot take a buffer's setup cost, an LVT cell on it goes to its RVT twin if setup keeps 10 ps. That adds a few picoseconds at both corners on the same footprint and wires (six cells in run top-13, none in run top-15).
 
 Scan
 ----

@@ -204,3 +204,25 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 4,737
      - ``top_signoff_first.rst``
+   * - top-14
+     - top
+     - ``7f9ad0c``
+     - final
+     - 6.4
+     - 0.0
+     - 2.9
+     - 0
+     - 0
+     - 4,390
+     - ``top_signoff_first.rst``
+   * - top-15
+     - top
+     - ``(this commit)``
+     - final
+     - 8.1
+     - 0.0
+     - 4.7
+     - 0
+     - 0
+     - 4,430
+     - ``top_signoff_first.rst``

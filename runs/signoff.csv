@@ -21,16 +21,16 @@ cfg_top,bench_peak_end_ns,4326
 cfg_top,bench_peak_start_ns,704
 cfg_top,bench_peak_writes_per_port_cycle,0.9938
 cfg_top,bench_reload_cycles,194
-cfg_top,cell_area_um2,4737.33
+cfg_top,cell_area_um2,4430.32
 cfg_top,core_area_um2,134201
 cfg_top,die_area_um2,135289
 cfg_top,excepted_endpoints,10
 cfg_top,exceptions,11
-cfg_top,hold_slack_ns,0.001067
+cfg_top,hold_slack_ns,0.003039
 cfg_top,max_delays_ns,1.8
 cfg_top,period_ns,0.666665
-cfg_top,power_mw,368.564
-cfg_top,setup_slack_ns,0.007339
+cfg_top,power_mw,366.766
+cfg_top,setup_slack_ns,0.009053
 cfg_top,synth_cells,16358
 cfg_top,timed_endpoints,31232
-cfg_top,wire_length_um,450016
+cfg_top,wire_length_um,448955

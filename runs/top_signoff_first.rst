@@ -44,3 +44,46 @@ The ECO had repaired hold only where it was negative, and had left these endpoin
 A hold margin of 2 ps in the ECO added nothing there (top-12), because each buffer would have taken more setup at SS than these paths have.
 The ECO now swaps LVT cells on such paths to their RVT twins where setup keeps 10 ps, which adds a few picoseconds at both corners on the same wires: six cells, and the flow's hold went from +0.6 to +2.3 ps (top-13).
 
+Top-13 then passed the whole run (SIGNOFF PASS, 30 checks), with setup +7.3 ps and hold +1.1 ps, and was recorded.
+
+Global-route overflow
+---------------------
+
+Top-13 still left three gcells one track over their capacity in global routing, in the spine about 129 um from its south end, against a capacity cut of 25% on M2 to M7. Detailed routing was clean, but it started from an overflowing route.
+With a cut of 20% (top-14) global routing had no overflow, and the routed setup and hold were +6.4 and +2.9 ps in the flow, but sign-off read ``shift`` hold at FF as -0.16 ps on ``cm_req_ready`` into the reader.
+Sign-off reads ``shift`` hold up to 3 ps worse than the flow, whose reference register comes from both corners at once, so the ECO now repairs hold to 4 ps (top-15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Capacity cut
+     - ECO hold margin
+     - Overflow
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+     - Flat setup / hold (ps)
+   * - top-13
+     - 25%
+     - 2 ps
+     - 3
+     - +8.6 / +2.3
+     - +7.3 / +1.1, PASS
+     - +13.3 / +4.9
+   * - top-14
+     - 20%
+     - 2 ps
+     - 0
+     - +6.4 / +2.9
+     - hold -0.16
+     - +11.4 / +5.4
+   * - top-15
+     - 20%
+     - 4 ps
+     - 0
+     - +8.1 / +4.7
+     - +9.1 / +3.0, PASS
+     - +13.1 / +7.1
+
+Top-15 passed the whole run (SIGNOFF PASS, 30 checks, with the tile of run tile-5) and is the recorded one.
+
