@@ -217,7 +217,7 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - ``top_signoff_first.rst``
    * - top-15
      - top
-     - ``(this commit)``
+     - ``9d3c745``
      - final
      - 8.1
      - 0.0
