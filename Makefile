@@ -1,6 +1,15 @@
 # Uturuncu-CFG: configuration loader and multicast network
 BUILD   ?= build
-THREADS ?= 8
+
+# THREADS
+# A layout repeats exactly only at the thread count that it ran with, and every recorded run used 4, so every
+# synthesis, layout and analysis rule, CI and the sign-off rule run at 4.
+ifneq ($(filter command line environment,$(origin THREADS)),)
+ifneq ($(THREADS),4)
+$(warning THREADS=$(THREADS) is ignored: the layouts repeat exactly only at 4 threads, the count of the recorded runs)
+endif
+endif
+override THREADS := 4
 export THREADS
 
 .PHONY: all rtl bench model synth place route signoff ci clean

@@ -4,7 +4,7 @@
 # Each has a bad case that must fail.
 
 POWER_CHECK_DIR ?= $(BUILD)/ir_report
-POWER_THREADS   ?= 4
+POWER_THREADS   ?= $(THREADS)
 TILE_LAYOUT_DEF ?= $(BUILD)/cfg_tile/flow/final.def
 IR_CASE_TILE_MW ?= 100
 IR_REPORT_DIR    = $(POWER_CHECK_DIR)/ir

@@ -6,7 +6,7 @@ FLAT_INPUTS  = $(FLAT_OUT)/inputs
 FLAT_CASES   = func shift capture
 FLAT_CORNERS = slow fast
 FLAT_JOBS    ?= 2
-FLAT_THREADS ?= 4
+FLAT_THREADS ?= $(THREADS)
 FLAT_RUNS    = $(foreach case,$(FLAT_CASES),$(foreach corner,$(FLAT_CORNERS),$(case)-$(corner)))
 
 .PHONY: flat-timing flat-timing-inputs flat-timing-cases $(addprefix flat-timing-,$(FLAT_RUNS))
