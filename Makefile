@@ -26,6 +26,7 @@ include scripts/layout_checks.mk
 include scripts/power_checks.mk
 include scripts/timing.mk
 include scripts/proofs.mk
+include scripts/signoff.mk
 include ci.mk
 
 clean:
