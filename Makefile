@@ -28,6 +28,7 @@ include scripts/timing.mk
 include scripts/proofs.mk
 include scripts/signoff.mk
 include ci.mk
+include scripts/views.mk
 
 clean:
 	rm -rf $(BUILD)/*
