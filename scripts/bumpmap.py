@@ -105,7 +105,7 @@ def feed_points(bumps, wires, pad, strap_layer, cross_layer):
     return points
 
 
-def picture(path, die, bumps, pad, blocks, power):
+def picture(path, die, bumps, pad, blocks, power, height=None):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -117,16 +117,22 @@ def picture(path, die, bumps, pad, blocks, power):
     def box(values):
         return db.DBox(*values)
 
-    def label(text, x, y):
+    def label(text, x, y, centred=True):
         shape = db.DText(text, x, y)
-        shape.halign = db.HAlign.HAlignCenter
+        shape.halign = db.HAlign.HAlignCenter if centred else db.HAlign.HAlignLeft
         shape.valign = db.VAlign.VAlignCenter
         return shape
 
     top.shapes(layers["die"]).insert(box(die))
+    rows = sorted({bump["y_um"] for bump in bumps})
     for name, outline in blocks:
         top.shapes(layers["block"]).insert(box(outline))
-        top.shapes(layers["text"]).insert(label(name, (outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2))
+        # Block names sit at the left edge, in the lowest gap between two bump rows
+        gaps = [(low + high) / 2 for low, high in zip(rows, rows[1:]) if outline[1] + pad < (low + high) / 2 < outline[3] - pad]
+        if gaps:
+            top.shapes(layers["text"]).insert(label(name, outline[0] + 3, gaps[0], centred=False))
+        else:
+            top.shapes(layers["text"]).insert(label(name, (outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2))
     for bump in bumps:
         x, y = bump["x_um"], bump["y_um"]
         kind = "power" if bump["net"] == power else "ground"
@@ -136,8 +142,7 @@ def picture(path, die, bumps, pad, blocks, power):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("text-color", "#000000")
-    view.set_config("text-font", "1")
-    view.set_config("default-text-size", "3")
+    view.set_config("text-font", "0")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
@@ -152,8 +157,11 @@ def picture(path, die, bumps, pad, blocks, power):
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()
-    width = 800
-    height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
+    if height:
+        width = int(height * (die[2] - die[0]) / (die[3] - die[1]))
+    else:
+        width = 800
+        height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(str(path), width, height)
 
 
@@ -172,6 +180,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros to draw")
     parser.add_argument("--sources", action="store_true", help="also write the feed points for sign-off (needs straps in the DEF)")
     parser.add_argument("--no-picture", action="store_true")
+    parser.add_argument("--image-height", type=int, help="height of the picture in pixels; default 800 pixels wide")
     args = parser.parse_args()
 
     text, design, scale, die = read_def(args.def_file)
@@ -213,7 +222,7 @@ def main():
 
     if not args.no_picture:
         blocks = components(text, scale, macro_sizes(args.lef)) if args.lef else []
-        picture(out / f"{design}_bumps.png", die, bumps, args.pad, blocks, args.power)
+        picture(out / f"{design}_bumps.png", die, bumps, args.pad, blocks, args.power, args.image_height)
 
 
 if __name__ == "__main__":
