@@ -171,7 +171,7 @@ The port budgets are read again after the tree, once the mean arrival is known.
      - -4.3 to +4.2 ps
 
 These arrivals include the driving cell that the constraints put on ``clk`` and the 5% derates.
-The timing views, which have neither, give 170 to 196 ps at SS, 126 to 146 ps at TT and 101 to 120 ps at FF from the ``clk`` pin to the registers.
+The timing views, which have neither, give 168 to 198 ps at SS, 126 to 146 ps at TT and 100 to 117 ps at FF from the ``clk`` pin to the registers at zero input slew (run tile-5), and about 4 ps more at the slew of the top's tree.
 Both are inside the tile's share of the clock delay at SS (150 to 220 ps), and at the upper end of it at FF (80 to 120 ps).
 From one placement to the next the insertion delay moved by up to 20 ps, so the top should take it from the views of the tile that it uses.
 

@@ -52,7 +52,7 @@ Spine
 The spine is full height.
 Its width is set by two loads:
 
-* The pins at its south end: 564 configuration memory pins, 106 register pins, the clocks, resets, test pins and the top's own 32 scan pins, 709 in all.
+* The pins at its south end: 564 configuration memory pins, 106 register pins, the clocks, resets, test pins and the top's own 24 scan pins, 701 in all (run top-15).
   On M5 and M7 at two tracks from pin to pin, 48 um holds 500 pins on M5 and 375 on M7.
 * The six links that run north, 131 wires each (flit, kind, valid and credit), with ``done``, ``commit``, ``abort`` and the resets.
   The spine and its two channels offer about 2,000 vertical tracks on M3, M5 and M7 after the straps and the router's reserve, so the links take well under half of them.
@@ -88,7 +88,7 @@ All other ports are placed at the south end of the spine by the pin placer.
      - south, within the spine
      - M5, M7
      - by the pin placer
-   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 271
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 267
      - south, within the spine
      - M5, M7
      - by the pin placer
@@ -142,12 +142,12 @@ Clock tree
 The clock enters at the south end and passes the test clock mux, which the placer puts in the spine between the first two tile rows.
 The tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views (about 185 ps at SS), so it reaches them earlier than the spine's registers by that delay.
 The tree is built from LVT buffers, routed on M6 and M7 and estimated on M7, and its skew is bounded.
-It reaches the spine's registers at about 528 ps at SS and 346 ps at FF in sign-off (run top-15), because it must reach the farthest tiles about 185 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
+Its mean arrival at the spine's registers is about 527 ps at SS and 343 ps at FF with derates (run top-15, measured from the clock port without a driving cell), because it must reach the farthest tiles about 185 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
 Moving the mux to the south end of the spine made the tree 20 to 35 ps longer, so the mux stays where the placer puts it.
 After the tree, a buffer is put before a tile's clock pin where the tile's registers would otherwise come ahead of the spine's, since a tile early by 12 to 26 ps cost ``pe_write_ready`` about 20 ps.
 
 ``clk`` and ``axi_clk`` are synchronous and timed as one, but their trees are built apart, and the core tree is the longer because it waits for the tiles.
-After the tree is built, LVT delay cells at the ``axi_clk`` port bring the register domain's mean arrival to within 20 ps of the core domain's at both corners. RVT delay cells balanced it at SS but left it 39 ps early at FF.
+After the tree is built, LVT delay cells at the ``axi_clk`` port bring the register domain's mean arrival to within 5 ps of the core domain's at SS, the corner at which the clock script compares them. At FF it stays 26 ps early (run top-15). RVT delay cells balanced it at SS but left it 39 ps early at FF.
 The cells stay ahead of the register domain's test mux. The tree builder already balances ``scan_clk`` at the two muxes, so cells behind the mux delayed the register domain twice in ``shift`` and broke hold by 131 ps (run top-10).
 
 Routing and ECO

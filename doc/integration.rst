@@ -1,0 +1,429 @@
+Integration
+===========
+
+The cluster's configuration loader is placed as one hard block, ``cfg_top``, which holds its eight ``cfg_tile`` instances.
+It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
+Signal behaviour is specified in the interface note and is not repeated here.
+
+Layout figures in this note are from run top-15 (the top's layout of commit ``9d3c745``) with the tile of run tile-5, the pair that passed sign-off.
+The clock figures were measured on that routed top, as described under Clocks.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``cfg_top`` die
+     - 243.648 x 555.264 um (135,289 um2), origin at the lower-left corner
+   * - ``cfg_tile`` die
+     - 90.504 x 135.756 um (12,286 um2)
+   * - Tiles 0 to 3, west stack
+     - R0, lower-left corners at x = 2.304 um and y = 2.304, 140.544, 278.784 and 417.024 um
+   * - Tiles 4 to 7, east stack
+     - MY, at x = 150.840 um and the same heights
+   * - Spine
+     - 48.032 um wide and full height, between the stacks
+   * - Signal routing
+     - M1 to M7 at the top, M1 to M6 in the tiles
+   * - Supply
+     - M8 and M9 at the top, power only, over the whole die
+
+Both outlines were frozen at the RTL freeze, and the derivation is in the floorplan notes (Top floorplan, Die size, and Tile floorplan, Size).
+The M8 and M9 straps cover 60% of each layer from edge to edge, and the bumps land on M9, so the chip can route nothing of its own over the block.
+
+Pins
+----
+
+Every signal pin lies on a die edge.
+A port that serves one tile pin alone sits on the die edge level with that pin and on its layer, and every other port is at the south end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``pe_*`` of ports 0 to 31 (tiles 0 to 3)
+     - west
+     - M4
+     - y = 17.868 to 550.428, level with each tile's PE pins
+   * - ``pe_*`` of ports 32 to 63 (tiles 4 to 7)
+     - east
+     - M4
+     - as on the west edge
+   * - ``scan_in``, ``scan_out`` bits 0 to 127
+     - west
+     - M4
+     - south end of each tile, y = 4.524 to 16.620 for tile 0, and 138.240 um higher for each tile above
+   * - ``scan_in``, ``scan_out`` bits 128 to 255
+     - east
+     - M4
+     - as on the west edge
+   * - ``cm_*``, ``s_axi_*``, ``clk``, ``axi_clk``, ``scan_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 267
+     - south
+     - M5 and M7
+     - x = 97.836 to 145.836, 701 pins placed by the pin placer
+
+Within a group the edge pins stand one every 0.192 um (every fourth M4 track), and each is 0.084 x 0.024 um.
+The south pins are 0.024 x 0.084 um on M5 and 0.032 x 0.069 um on M7.
+The clock, reset and test pins lie among them at these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - x (um)
+     - Layer
+   * - ``test_mode``
+     - 144.784
+     - M7
+   * - ``axi_rst_n``
+     - 144.876
+     - M5
+   * - ``rst_n``
+     - 144.912
+     - M7
+   * - ``scan_clk``
+     - 144.972
+     - M5
+   * - ``axi_clk``
+     - 145.040
+     - M7
+   * - ``clk``
+     - 145.424
+     - M7
+   * - ``scan_en``
+     - 121.932
+     - M5
+
+Each PE port ``i`` (PE ``p`` of tile ``t``, ``i = 8t + p``) is a group of 75 contiguous pins, in this order from south to north: ``pe_write_valid[i]``, ``pe_write_ready[i]``, ``pe_write_slot[8i]`` to ``[8i+7]``, ``pe_write_data[64i]`` to ``[64i+63]`` and ``pe_commit[i]``.
+The groups of one tile follow each other about 14.8 um apart, PE 0 lowest.
+The east tiles are mirrored about their vertical axis, which keeps every pin's height, so PE order runs from south to north on both edges.
+The scan pins of a tile alternate ``scan_in[c]`` and ``scan_out[c]`` from its lowest chain upwards.
+
+Inside the block, each tile has its PE and scan pins on its outer edge and its link, control, reset and clock pins on its inner edge, all on M4 (Tile floorplan, Pins).
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD and VSS, at 0.7 V nominal.
+It takes the supply from an area array of 55 bumps on a 50 um pitch, 28 VDD and 27 VSS, the first centred at (25, 25) um, in five columns and eleven rows with VDD where row plus column is even.
+The pad opening over the straps is taken as 20 um.
+The committed map, ``doc/bump_map.csv``, gives every bump's name, net, centre, row, column, pad size and layer, and the power note draws it (Power grid and bumps, Bump map).
+
+The supply pins of ``cfg_top`` are the pieces of each net's M9 straps under its own bumps' pads, four pieces of 1.6 x 20 um under every bump (112 for VDD and 108 for VSS).
+No supply pin lies elsewhere, so the chip's bumps must land on these pieces.
+The tiles take their supply from the top's M7 straps on their M6 pins, and the grid of both levels is tabled in the power note (Power grid and bumps, Grid).
+
+The top's recorded sign-off run on top-15 gave 366.8 mW for the whole cluster at TT in the peak window of the workload, and a static drop of 1.40% at peak power, within the top's share of 1.9%.
+The limit for both levels together is 3% per rail at 1.25 times peak power (Power grid and bumps, IR budget).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+     - Load at the pin, TT
+   * - ``clk``
+     - 0.66667 ns
+     - core clock
+     - 2.34 to 2.92 fF (``BUFx24_ASAP7_75t_L`` and 0.47 fF of wire)
+   * - ``axi_clk``
+     - 1.33333 ns
+     - divided from ``clk`` outside the block, rising edges on every second rising edge of ``clk`` at the pins
+     - 1.01 to 1.15 fF (``BUFx4_ASAP7_75t_L`` and 0.60 fF)
+   * - ``scan_clk``
+     - 5 ns
+     - asynchronous to both, used only with ``test_mode`` at 1
+     - 3.12 to 3.69 fF (``BUFx24_ASAP7_75t_L`` and 1.25 fF)
+
+The clock ports have no port buffer. ``clk`` and ``axi_clk`` are timed as one synchronous pair, so the divider must keep their rising edges aligned at the pins.
+The constraints time the core clock at 666.665 ps, so that two of its cycles equal one ``axi_clk`` cycle exactly (Clocking and budgets, Clocks).
+
+Every port budget counts from the mean clock arrival at the block's own registers, and sign-off takes the chip's registers at the ports to be balanced with them.
+The chip's clock tree must therefore bring the clock to the PEs, the configuration memory and the AXI4-Lite master at the insertion delay below, to within the skew that its own budgets allow.
+
+The table gives the clock arrival from an ideal edge at the pin, without the driving cell of the constraints and without derates.
+Each register's arrival is taken midway between its early and late arrival, and the mean is over the block's own registers.
+A tile's registers are its ``clk`` pin's arrival plus the insertion of the tile's timing view at the slew on that pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, mode
+     - Corner
+     - Top registers, earliest / mean / latest (ps)
+     - Tile ``clk`` pins (ps)
+     - Tile registers (ps)
+   * - ``clk``, func
+     - SS
+     - 472.5 / 492.0 / 506.3
+     - 285.5 to 323.6
+     - 460.0 to 528.0
+   * - ``clk``, func
+     - TT
+     - 371.2 / 383.2 / 394.5
+     - 223.9 to 251.4
+     - 355.0 to 401.3
+   * - ``clk``, func
+     - FF
+     - 309.4 / 321.2 / 330.7
+     - 188.5 to 210.3
+     - 292.2 to 330.5
+   * - ``axi_clk``, func
+     - SS
+     - 486.9 / 495.7 / 504.6
+     -
+     -
+   * - ``axi_clk``, func
+     - TT
+     - 362.7 / 369.1 / 375.7
+     -
+     -
+   * - ``axi_clk``, func
+     - FF
+     - 289.9 / 295.1 / 300.4
+     -
+     -
+   * - ``scan_clk``, shift
+     - SS
+     - 491.4 / 511.6 / 526.0
+     - 304.5 to 343.3
+     - 478.9 to 547.7
+   * - ``scan_clk``, shift
+     - TT
+     - 382.8 / 397.5 / 409.8
+     - 238.6 to 266.7
+     - 369.7 to 416.6
+   * - ``scan_clk``, shift
+     - FF
+     - 313.8 / 332.8 / 343.5
+     - 200.9 to 223.2
+     - 304.5 to 343.3
+
+The top has 4,229 registers on ``clk`` and 340 on ``axi_clk``, and all 4,569 are on ``scan_clk`` in shift.
+Tiles 1 and 5 have a delay cell ahead of their ``clk`` pin, from the step that balances the tiles against the spine, so their pins come 18 to 26 ps after the others at SS.
+The tile's views give 173.7 to 204.7 ps from the pin to its registers at SS, 130.1 to 150.7 ps at TT and 102.6 to 121.1 ps at FF at these slews.
+The tile's own abstract stage, with its 5% derates, reports 159.4 to 207.5 ps at SS, 120.1 to 152.9 ps at TT and 95.0 to 123.0 ps at FF.
+
+With the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moves later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load.
+The sign-off derates of 5%, early and late, leave the means within 1 ps and widen each register's window by about a tenth of its arrival.
+
+We measured these in one OpenROAD session for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-15) with the tile's LEF and timing view of that corner, the top's ``func`` or ``shift`` constraints, and propagated clocks, reading ``report_arrival`` at every register clock pin and tile ``clk`` pin.
+The team's router, run on the same inputs at SS, gave the same figures to within 0.3 ps.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each passes a two-flop synchronizer in its own domain.
+Their behaviour, alone and together, is specified in the interface note (Interface, Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Timing in ``func``
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - at most 600 ps from the pin to the first synchronizer stage, clock latency not counted, no hold check
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 8 ``axi_clk`` cycles
+     - at most 1200 ps in the same way
+
+With ``test_mode`` at 1 the reset pins bypass the synchronizers and reach the registers directly, so in ``shift`` and capture they are timed against ``scan_clk`` like any other input, and they must be held static while the chains shift.
+
+Port budgets
+------------
+
+Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to drive 4 fF, in every mode.
+Each delay below is the time outside the block, counted from the mean clock arrival at the block's registers of that clock (Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input delay, min and max (ps)
+     - Output delay, min and max (ps)
+   * - ``func``
+     - ``cm_*``
+     - ``clk``
+     - 0, 300
+     - 0, 300
+   * - ``func``
+     - ``pe_*``
+     - ``clk``
+     - 0, 235
+     - 0, 235
+   * - ``func``
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 0, 650
+     - 0, 650
+   * - ``func``
+     - ``scan_in``, ``scan_out``, idle
+     - ``clk``
+     - 0, 200
+     - 0, 200
+   * - ``shift``
+     - ``cm_*``, ``s_axi_*``, ``pe_write_ready``, ``scan_in``, ``rst_n``, ``axi_rst_n`` and every output
+     - ``scan_clk``
+     - 0, 1000
+     - 0, 1000
+   * - capture
+     - as in ``shift``
+     - ``scan_clk``
+     - 0, 1000
+     - 0, 1000
+
+The static inputs are held by case analysis in each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Held low
+   * - ``func``
+     - 0
+     - 0
+     - ``scan_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk``, ``axi_clk``
+   * - capture
+     - 1
+     - 0
+     - ``clk``, ``axi_clk``
+
+In functional use ``test_mode``, ``scan_en`` and ``scan_clk`` must therefore stay at 0.
+The PE budgets assume that the PE's registers are balanced with the block's (Clocking and budgets, Port budgets count from the mean register arrival).
+The derivation of every budget is in the timing note (Clocking and budgets, Top budgets).
+
+Test
+----
+
+The block is full scan with 268 chains, each from a ``scan_in`` pin to the ``scan_out`` pin of the same index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Flops a chain
+     - Pins
+   * - ``32t`` to ``32t+31``, t = 0 to 7
+     - 32 chains of tile ``t``, passing straight through from the top's pins
+     - 371 (13 chains) or 372 (19 chains)
+     - beside the tile, on its outer edge
+   * - 256 to 267
+     - 12 chains of the top's own flops
+     - 380 or 381
+     - south end of the spine
+
+They hold 99,693 scan flops: 11,891 in each tile and 4,565 in the top.
+The four synchronizer flops of the two resets are the only flops outside the chains.
+The scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, so a chain of odd length gives back its input inverted.
+
+``test_mode`` at 1 puts ``scan_clk`` on both domains and on every tile's ``clk`` pin through the two clock muxes, and bypasses the reset synchronizers.
+``test_mode`` is timed as a static strap, so it must change only while the clocks are stopped.
+``scan_en`` at 1 shifts the chains and opens every clock gate. It has a buffer tree at each level.
+``make scan-shift`` flushes a sequence through every chain of the routed netlists in the simulator.
+
+Views
+-----
+
+``make views`` writes the views of each level into ``build/views/LEVEL/``, where ``LEVEL`` is ``cfg_top`` or ``cfg_tile``.
+The team that places the cluster needs those of ``cfg_top``, and the tile's are needed only for timing across the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+   * - Layout
+     - ``LEVEL.gds``
+     - all
+   * - Abstract
+     - ``LEVEL.lef``
+     - all
+   * - Netlist
+     - ``LEVEL.v``
+     - all
+   * - Timing
+     - ``LEVEL_slow.lib``
+     - SS
+   * - Timing
+     - ``LEVEL_typical.lib``
+     - TT
+   * - Timing
+     - ``LEVEL_fast.lib``
+     - FF
+   * - Parasitics
+     - ``LEVEL_slow.spef``
+     - SS
+   * - Parasitics
+     - ``LEVEL_typical.spef``
+     - TT
+   * - Parasitics
+     - ``LEVEL_fast.spef``
+     - FF
+   * - Constraints
+     - ``cfg_tile_func.sdc``, ``cfg_tile_shift.sdc``
+     - ``func``, ``shift``
+   * - Constraints
+     - ``cfg_top_func.sdc``, ``cfg_top_shift.sdc``, ``cfg_top_capture.sdc``
+     - ``func``, ``shift``, capture
+
+The kit has one set of extraction rules, so the three parasitic views hold the same extraction.
+The corners are those of the kit's cell libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Name in the views
+     - Supply
+     - Temperature
+   * - SS
+     - slow
+     - 0.63 V
+     - 100 C
+   * - TT
+     - typical
+     - 0.70 V
+     - 25 C
+   * - FF
+     - fast
+     - 0.77 V
+     - 0 C
+
+Setup is closed at SS and hold at SS and FF, and sign-off timed ``func`` and ``shift`` at all three corners.
+Capture is not a mode of sign-off's configuration. It is timed at SS and FF by the flat timing of the top with its tiles (``make flat-timing``).
+
+Open items
+----------
+
+* Margins are thin. In sign-off the top meets setup by 9.1 ps and hold by 3.0 ps (``shift`` at FF), and the tile by 2.7 and 4.7 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
+* At FF the register domain's mean arrival is 26.1 ps ahead of the core domain's (29.9 ps with the constraints' driving cell), because the layout balances the two trees at SS alone, where they lie within 5 ps.
+* No clock slew limit is set in the constraints. The worst clock slew is 79.3 ps at the top and 46.9 ps in the tile.
+* The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures.
+* The per-instance IR report takes the spine's power from an input activity of 0.5, not from the peak workload.
+* There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
+* Two open points of verification bear on function rather than placement. The peak workload complements the data on 75% of successive writes at each port, and three mutants survive (Verification).
