@@ -52,7 +52,7 @@ signoff_level() {
 # BUILD
 # Synthesis, both layouts to GDS with scan, clock trees, routing and ECO stages, the tile's abstract and views,
 # the bump map and the hand-off views
-build_targets=(synth-cfg_tile final-cfg_tile abstract-cfg_tile synth-cfg_top final-cfg_top bump-cfg_top)
+build_targets=(synth-cfg_tile final-cfg_tile abstract-cfg_tile synth-cfg_top final-cfg_top bump-cfg_top views)
 if step build "${make_cmd[@]}" "${build_targets[@]}"; then
   built=1
 else
