@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 3.0                 # static drop per rail at 1.25 times peak power, top and tile added
+ANNOTATED_MIN_PCT = 95.0        # pins with activity from the file, the bar of sign-off's own power check
 RAILS = ("VDD", "VSS")
 
 
@@ -64,6 +65,32 @@ def spine_power(power_report):
     return (totals["Total"] - totals["Macro"]) * 1e3, parasitics
 
 
+def peak_activity(summary, annotation):
+    """Window of the activity run and the share of pins that the file annotated in the analysis."""
+    fields = {}
+    for line in need(summary).read_text().splitlines():
+        if line.strip():
+            key, _, value = line.partition(" ")
+            fields[key] = value.split()
+    if "window_ns" not in fields or "pins" not in fields:
+        raise MissingInput(f"{summary}: no window_ns or pins line")
+    window = [int(value) for value in fields["window_ns"]]
+    counts = {}
+    for line in need(annotation).read_text().splitlines():
+        match = re.fullmatch(r"\s*(\w+)\s+(\d+)\s*", line)
+        if match:
+            counts[match[1]] = int(match[2])
+    total = sum(counts.values())
+    if total == 0:
+        raise MissingInput(f"{annotation}: no pin counts")
+    read = counts.get("saif", 0)
+    share = 100 * read / total
+    if share < ANNOTATED_MIN_PCT:
+        raise MissingInput(f"the activity file annotates {share:.1f}% of the pins ({read} of {total}), "
+                           f"at least {ANNOTATED_MIN_PCT:g}% must come from it")
+    return window, read, total, share
+
+
 def tile_signoff(report_file, supply, layout_sum):
     """The tile's own worst drop per rail in volts and the power it was judged at, from its sign-off report."""
     report = json.loads(need(report_file).read_text())
@@ -77,9 +104,11 @@ def tile_signoff(report_file, supply, layout_sum):
     checks = report.get("checks", {})
     if "ir" not in checks or "power" not in checks:
         raise MissingInput(f"{report_file}: the tile's sign-off report has no ir or power check")
-    power = checks["power"].get("figures", {}).get("power_mw", {}).get("value")
+    figures = checks["power"].get("figures", {})
+    power = figures.get("power_mw", {}).get("value")
     if power is None:
         raise MissingInput(f"{report_file}: no power_mw figure")
+    workload_ns = figures.get("workload_ns", {}).get("value")
     drops = {}
     for item in checks["ir"].get("items", []):
         rail = item["name"].removeprefix("drop/")
@@ -92,18 +121,19 @@ def tile_signoff(report_file, supply, layout_sum):
     missing = [rail for rail in RAILS if rail not in drops]
     if missing:
         raise MissingInput(f"{report_file}: no ir drop for {', '.join(missing)}")
-    return drops, float(power), report.get("verdict", "?")
+    return drops, float(power), workload_ns, report.get("verdict", "?")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Static drop per tile instance and rail, the top's and the tile's own added.")
-    parser.add_argument("--reports", required=True, help="folder with the grid analysis' ir_VDD.csv, ir_VSS.csv and ir_power.rpt")
+    parser.add_argument("--reports", required=True,
+                        help="folder with the grid analysis' ir_VDD.csv, ir_VSS.csv, ir_power.rpt and ir_activity.rpt")
     parser.add_argument("--vsrc", required=True, help="source file of the power rail, for the supply")
     parser.add_argument("--tile-report", required=True, help="the tile's sign-off report.json, with its ir and power checks")
     parser.add_argument("--tile-mw", type=float, required=True, help="tile power that the analysis drew, at peak")
     parser.add_argument("--factor", type=float, required=True, help="margin on peak power")
     parser.add_argument("--supply", type=float, required=True, help="supply that the limit is a share of, in volts")
-    parser.add_argument("--activity", required=True, help="input activity that the spine's power was estimated at")
+    parser.add_argument("--activity", required=True, help="summary of the peak activity run, with its window and pin count")
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--tile-layout-sum", help="sha256sum line of the tile's layout, which its sign-off report must list")
     parser.add_argument("--inputs", help="list of the input files and their sums, copied into the table")
@@ -114,8 +144,9 @@ def main():
         supply = source_volts(args.vsrc)
         if abs(supply - args.supply) > 1e-6:
             raise MissingInput(f"{args.vsrc}: sources at {supply} V, the limit is against {args.supply} V")
-        tile_drops, tile_power, tile_verdict = tile_signoff(args.tile_report, supply, args.tile_layout_sum)
+        tile_drops, tile_power, tile_workload_ns, tile_verdict = tile_signoff(args.tile_report, supply, args.tile_layout_sum)
         spine_mw, parasitics = spine_power(Path(args.reports) / "ir_power.rpt")
+        window, annotated, pins, share = peak_activity(args.activity, Path(args.reports) / "ir_activity.rpt")
         top = {rail: top_drops(Path(args.reports) / f"ir_{rail}.csv", rail, supply, "_load") for rail in RAILS}
         names = [f"u_tile{index}" for index in range(args.tiles)]
         for rail in RAILS:
@@ -153,10 +184,13 @@ def main():
     lines = [
         f"Static IR drop per instance at {args.factor:g} x peak power, TT, supply {supply:.3f} V",
         "",
-        f"Each tile draws {args.factor * args.tile_mw:.2f} mW ({args.factor:g} x {args.tile_mw:g} mW, the tile's peak-window "
-        f"power at TT from its sign-off power check), spread evenly over the pieces of its M6 supply pins.",
+        f"Each tile draws {args.factor * args.tile_mw:.2f} mW ({args.factor:g} x {args.tile_mw:g} mW, the tile's power at TT "
+        f"from its sign-off power check" + (f" over {tile_workload_ns:.0f} ns of the workload" if tile_workload_ns else "")
+        + "), spread evenly over the pieces of its M6 supply pins.",
         f"The spine's own cells draw {args.factor * spine_mw:.1f} mW ({args.factor:g} x {spine_mw:.1f} mW, the timer's "
-        f"estimate at TT with {parasitics} and an input activity of {args.activity}).",
+        f"figure at TT with {parasitics}), switching as the routed netlist did in the workload's peak window "
+        f"from {window[0]} to {window[1]} ns.",
+        f"The activity file gives {annotated} of the {pins} pins their activity ({share:.1f}%, at least {ANNOTATED_MIN_PCT:g}%).",
         "The grid analysis runs at peak power, and each of its drops is scaled by the factor, since static drop is linear in current.",
         f"The tile's own drop is its sign-off figure ({tile_verdict}) at {tile_power:.2f} mW, scaled by "
         f"{args.factor:g} x {args.tile_mw:g} / {tile_power:.2f} = {tile_scale:.4f}: "
@@ -186,6 +220,8 @@ def main():
     for row in rows:
         print(f"{row['result']} {row['instance']} {row['rail']}: {row['sum_pct']:.3f}% (top {row['top_pct']:.3f}%"
               + (f" + tile {row['own_pct']:.3f}%" if row["instance"] != "spine" else "") + f", at most {LIMIT_PCT:g}%)")
+    print(f"ir-report: spine {spine_mw:.1f} mW at peak, activity of {share:.1f}% of the pins from the window "
+          f"{window[0]} to {window[1]} ns")
     print(f"ir-report: {len(rows) - len(failed)} of {len(rows)} pass, table in {out}")
     sys.exit(1 if failed else 0)
 
