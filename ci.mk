@@ -46,6 +46,13 @@ $(addprefix ci-,$(CI_TILE_CHECKS)): ci-%: ci-tile-built
 $(addprefix ci-,$(CI_TOP_CHECKS)): ci-%: ci-top-built
 	$(MAKE) --no-print-directory $*
 
+# The hand-off views, then their bad cases, which read them
+.PHONY: ci-views
+ci-layout: ci-views
+ci-views: ci-top-built
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-cases
+
 # The top's landing gate, on its last layout stage
 .PHONY: gate-cfg_top
 gate-cfg_top: SHELL := /bin/bash
