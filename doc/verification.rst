@@ -83,8 +83,8 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
      - Drives
      - Checks and covers
    * - ``+test=workload``
-     - The 4,096-reference reload (single-PE dictionary references, PE order 0 to 7 repeated, 64 slots in each of the 64 PEs, write slots free, one beat a cycle). The same with PE order 0 to 5 repeated (3,072 references) and with the illegal order 0,1,0,1. A short probe image, then three back-to-back images of 1,800 full-mask references per tile, alternating two complementary words.
-     - ``FIGURE reload_cycles`` (limit 200, interface specification, PE write ports), the other orders' cycles (informational), ``FIGURE peak_start_ns``, ``FIGURE peak_end_ns`` and ``FIGURE peak_writes_per_port_cycle`` (plan at least 0.99, checked). Design review rows 2, 5 and 8.
+     - The 4,096-reference reload (single-PE dictionary references, PE order 0 to 7 repeated, 64 slots in each of the 64 PEs, write slots free, one beat a cycle). The same with PE order 0 to 5 repeated (3,072 references) and with the illegal order 0,1,0,1. An image of one full-mask reference per tile that aligns the port arbiters, a short probe image, then three back-to-back images of 1,800 full-mask references per tile, alternating two complementary words.
+     - ``FIGURE reload_cycles`` (limit 200, interface specification, PE write ports), the other orders' cycles (informational), ``FIGURE peak_start_ns``, ``FIGURE peak_end_ns``, ``FIGURE peak_writes_per_port_cycle`` (plan at least 0.99, checked) and ``FIGURE peak_complement_fraction`` (every successive write at a port complemented, checked). Design review rows 2, 5 and 8.
    * - ``+test=random +seed=1`` to ``3``
      - 80 images each, half of them keeping the packing rule: references and literals with random masks, slots and entries, up to 41 tokens per tile, token sections from 0 beats, random header and trailer filler bits. Random memory latency, gaps, pauses before the trailer and request ready, random write slots with bursts. Some images carry a wrong CRC, a slot of 64 or more or a token count off by one. Pushes back to back or after idle.
      - Contents, order and registers under arbitrary timing.
@@ -117,7 +117,7 @@ Results
 -------
 
 All twelve runs pass on the RTL of this revision.
-The Verilator times are the wall time of each run with ``make bench-verilator`` (Verilator 5.046, one thread, after one build); sign-off's bench check took 38 s for the same runs, its build included.
+The Verilator times are the wall time of each run with ``make bench-verilator`` (Verilator 5.046, one thread, after one build); sign-off's bench check took 63 s for the same runs, its build included.
 The simulator times are the wall time of each run with ``make bench``, which compiles every run on its own and runs four at a time.
 
 .. list-table::
@@ -127,48 +127,51 @@ The simulator times are the wall time of each run with ``make bench``, which com
      - Verilator
      - Simulator
    * - ``workload``
-     - 0.15 s
-     - 1.2 s
+     - 0.16 s
+     - 1.5 s
    * - ``random`` (each of three seeds)
-     - 0.18 to 0.21 s
-     - 1.2 to 1.9 s
+     - 0.18 to 0.20 s
+     - 1.4 to 2.1 s
    * - ``errors``
      - 0.15 s
-     - 1.1 s
+     - 1.6 s
    * - ``mixed``
-     - 0.02 s
-     - 0.5 s
+     - 0.03 s
+     - 0.6 s
    * - ``directed``
-     - 1.09 s
-     - 3.0 s
-   * - ``reset_core``
-     - 0.57 s
-     - 1.9 s
-   * - ``reset_axi``
-     - 0.66 s
-     - 2.0 s
-   * - ``reset_both``
-     - 0.57 s
-     - 3.7 s
-   * - ``reset_commit,parity``
-     - 0.53 s
+     - 1.10 s
      - 3.4 s
+   * - ``reset_core``
+     - 0.58 s
+     - 2.1 s
+   * - ``reset_axi``
+     - 0.68 s
+     - 3.6 s
+   * - ``reset_both``
+     - 0.62 s
+     - 2.3 s
+   * - ``reset_commit,parity``
+     - 0.54 s
+     - 1.9 s
    * - ``model``
      - 0.04 s
      - 0.6 s
    * - all twelve
-     - 4.3 s
-     - about 6 s of wall time
+     - 4.5 s
+     - about 6.5 s of wall time
 
-With these runs, sign-off's mutants check gave the following on the same RTL. Coverage and the gate-level runs were last measured with the previous revision of the bench, which had fewer directed cases.
+Coverage below comes from sign-off's coverage check with this bench, at both levels.
+The mutants were counted with the bench before the alignment image of the workload run was added, on the same RTL, and the gate-level runs with an earlier revision still, which had fewer directed cases.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - coverage
+   * - coverage, top
      - 99.7% of lines (661 of 663) and 97.7% of branches (303 of 310)
+   * - coverage, tile
+     - 100% of lines (272 of 272) and of branches (129 of 129)
    * - mutants, top
      - 29 of 30 caught over all modules, 19 of 20 in control logic (28 and 15 before the cases added in this revision)
    * - mutants, tile
@@ -204,8 +207,11 @@ The survivors that remain cannot be reached from the top's ports (see Not covere
    * - ``peak_writes_per_port_cycle``
      - 0.9938
      - 0.99 (plan)
+   * - ``peak_complement_fraction``
+     - 1.0000 (345,536 of 345,536)
+     - 1
    * - ``peak_start_ns``, ``peak_end_ns``
-     - 704, 4,326
+     - 763, 4,385
      - window of 5,432 cycles
    * - reload, PE order 0 to 5 repeated
      - 151 cycles
@@ -214,9 +220,16 @@ The survivors that remain cannot be reached from the top's ports (see Not covere
      - 265 cycles, 1.37 times the legal order
      - informational
 
-In the peak window 75% of successive writes at a port are the complement of the one before.
-The port arbiters of one tile start their lane rotation at different lanes (ports 1, 4 and 7 differ from the others), so no single order of full-mask tokens complements at every port.
-The probe image measures the order at the first port of each tile, and the peak images follow it.
+In the peak images every write at a port is the complement of the one before it, in slot and data.
+A port's arbiter starts from the lane after the one it granted last, and the reloads leave that lane at ports 1, 4 and 7 of every tile different from the other five ports.
+A full-mask image keeps the difference, because each port then takes one word from each lane in turn, so no single order of full-mask tokens can complement at every port.
+The alignment image therefore carries one full-mask reference per tile.
+Every port takes that word alone, from the lane that dispatch deals it to, so all arbiters of a tile then stand on the same lane, the one before the lane that receives the next image's first token.
+The probe image that follows checks this (the same order at 64 of 64 ports) and learns the order at the first port of each tile, which the peak images follow.
+Each peak image holds 1,800 tokens per tile, a multiple of both the three lanes and the six entries of the phase table, so the alternation carries on across the image boundaries and the first write of an image is no exception.
+The fraction counts every pair of successive writes at a port from the first peak image to idle (345,600 writes less the first at each of the 64 ports), and the run fails if any pair is not complemented.
+Without the alignment image the same run gives 0.7500, with 24 ports in another order, and fails.
+The figures above are from the sign-off bench of the closure run (``runs/make_signoff.rst``).
 
 Checks beside the testbench
 ---------------------------
