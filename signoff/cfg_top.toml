@@ -121,3 +121,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the chains, so the netlists are compared in functional mode"
+
+# POWER
+# Power and drop are judged in the workload's peak window, which the testbench reports. The supply sources are
+# generated with the bump map (signoff/cfg_top_power.toml).
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
