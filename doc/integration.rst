@@ -5,7 +5,7 @@ The cluster's configuration loader is placed as one hard block, ``cfg_top``, whi
 It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
 Signal behaviour is specified in the interface note and is not repeated here.
 
-Layout figures in this note are from run top-15 (the top's layout of commit ``9d3c745``) with the tile of run tile-5, the pair that passed sign-off.
+Layout figures in this note are from run top-15 (the top's layout of commit ``9d3c745``) with the tile of run tile-5. The release run at commit ``a877f31`` rebuilt both layouts from a clean checkout identical to these, DEF for DEF.
 The clock figures were measured on that routed top, as described under Clocks.
 
 Outline
@@ -119,7 +119,7 @@ The supply pins of ``cfg_top`` are the pieces of each net's M9 straps under its 
 No supply pin lies elsewhere, so the chip's bumps must land on these pieces.
 The tiles take their supply from the top's M7 straps on their M6 pins, and the grid of both levels is tabled in the power note (Power grid and bumps, Grid).
 
-The top's recorded sign-off run on top-15 gave 366.8 mW for the whole cluster at TT in the peak window of the workload, and a static drop of 1.40% at peak power, within the top's share of 1.9%.
+The release run (``make signoff`` at commit ``a877f31``) gave 399.7 mW for the whole cluster at TT in the peak window of the workload, and a static drop of 1.53% at peak power, within the top's share of 1.9%.
 The limit for both levels together is 3% per rail at 1.25 times peak power (Power grid and bumps, IR budget).
 
 Clocks
@@ -424,6 +424,5 @@ Open items
 * At FF the register domain's mean arrival is 26.1 ps ahead of the core domain's (29.9 ps with the constraints' driving cell), because the layout balances the two trees at SS alone, where they lie within 5 ps.
 * No clock slew limit is set in the constraints. The worst clock slew is 79.3 ps at the top and 46.9 ps in the tile.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures.
-* The per-instance IR report takes the spine's power from an input activity of 0.5, not from the peak workload.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
-* Two open points of verification bear on function rather than placement. The peak workload complements the data on 75% of successive writes at each port, and three mutants survive (Verification).
+* Three mutants survive the testbench, two at the top and one in the tile (Verification).

@@ -1,7 +1,8 @@
 name,figure,value
 cfg_tile,bench_commit_cycles,6
-cfg_tile,bench_peak_end_ns,4326
-cfg_tile,bench_peak_start_ns,704
+cfg_tile,bench_peak_complement_fraction,1
+cfg_tile,bench_peak_end_ns,4385
+cfg_tile,bench_peak_start_ns,763
 cfg_tile,bench_peak_writes_per_port_cycle,0.9938
 cfg_tile,bench_reload_cycles,194
 cfg_tile,cell_area_um2,7512.78
@@ -11,14 +12,15 @@ cfg_tile,excepted_endpoints,0
 cfg_tile,exceptions,2
 cfg_tile,hold_slack_ns,0.004679
 cfg_tile,period_ns,0.666665
-cfg_tile,power_mw,42.9562
+cfg_tile,power_mw,46.7668
 cfg_tile,setup_slack_ns,0.002721
 cfg_tile,synth_cells,32085
 cfg_tile,timed_endpoints,48824
 cfg_tile,wire_length_um,241508
 cfg_top,bench_commit_cycles,6
-cfg_top,bench_peak_end_ns,4326
-cfg_top,bench_peak_start_ns,704
+cfg_top,bench_peak_complement_fraction,1
+cfg_top,bench_peak_end_ns,4385
+cfg_top,bench_peak_start_ns,763
 cfg_top,bench_peak_writes_per_port_cycle,0.9938
 cfg_top,bench_reload_cycles,194
 cfg_top,cell_area_um2,4430.32
@@ -29,7 +31,7 @@ cfg_top,exceptions,11
 cfg_top,hold_slack_ns,0.003039
 cfg_top,max_delays_ns,1.8
 cfg_top,period_ns,0.666665
-cfg_top,power_mw,366.766
+cfg_top,power_mw,399.689
 cfg_top,setup_slack_ns,0.009053
 cfg_top,synth_cells,16358
 cfg_top,timed_endpoints,31232
