@@ -9,8 +9,8 @@ The layout scripts are in ``flow/cfg_tile`` and ``flow/lib``, and ``make final-c
 Size
 ----
 
-The core is sized from the synthesized netlist at the start of every floorplan, so it follows the RTL.
-We add the width that scan adds to every flop and the growth from repair, hold buffers and the clock tree, and divide by the final utilization of the specification (64%), less the share of the taps.
+The outline was derived from the synthesized netlist at the RTL freeze and is now frozen at 90.504 x 135.756 um, a goal of the sign-off limits (at most 12,300 um2).
+To derive it we add the width that scan adds to every flop and the growth from repair, hold buffers and the clock tree, and divide by the final utilization of the specification (64%), less the share of the taps.
 The die is then the core plus 1.08 um on every side (four rows, twenty sites), with its width rounded up to four sites and its height exactly 1.5 times the width.
 
 .. list-table::
@@ -42,7 +42,7 @@ The die is then the core plus 1.08 um on every side (four rows, twenty sites), w
      - derived
 
 The routed tile came out at 64.2% (7,514.7 um2 of cells and 50.5 um2 of taps over the core).
-When the netlist changes, the growth figure is checked against the routed result and adjusted in ``floorplan.tcl``.
+``floorplan.tcl`` still runs the derivation on every netlist and prints the width it would give, but lays out the frozen die, and it stops where the derived width passes the frozen one, since the utilization would then pass the target.
 
 Pins
 ----

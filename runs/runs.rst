@@ -226,3 +226,25 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 4,430
      - ``top_signoff_first.rst``
+   * - tile-6
+     - tile
+     - ``c8b2c56`` and the trial's changes
+     - final
+     - 2.8
+     - 0.0
+     - 6.8
+     - 0
+     - 0
+     - 7,509
+     - ``closure.rst``
+   * - top-16
+     - top
+     - ``c8b2c56`` and the trial's changes
+     - final
+     - 3.4
+     - 0.0
+     - 6.1
+     - 0
+     - 0
+     - 4,769
+     - ``closure.rst``
