@@ -6,6 +6,12 @@ It is placed R0 in the west stack and MY in the east stack, so its west edge is 
 The data flows from the link pins on the inner (east) edge, through ingress, dispatch and the three lanes, to the eight PE port blocks along the outer edge.
 The layout scripts are in ``flow/cfg_tile`` and ``flow/lib``, and ``make final-cfg_tile abstract-cfg_tile`` builds the tile and its views.
 
+.. image:: images/tile_layout.png
+   :width: 220
+   :alt: Routed cfg_tile
+
+The picture shows the routed tile of run tile-5, PE ports to the left, and ``make doc-images`` draws it again from the build.
+
 Size
 ----
 
