@@ -1,0 +1,59 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``a877f31``.
+``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step (``runs/make_signoff.rst``).
+In the same clone and build, ``signoff run signoff/cfg_tile.toml --release`` and then ``signoff run signoff/cfg_top.toml --release`` ran whole, each into a folder of its own (``--out build/release/LEVEL``), and both gave SIGNOFF PASS with nothing open.
+The record check passed at both levels against the ``runs/signoff.csv`` that the ``make signoff`` run had just renewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Not applicable
+     - Time
+   * - ``cfg_tile``
+     - SIGNOFF PASS
+     - 28
+     - frozen, macros, antenna, rebuilt, levels, faults
+     - 573 s
+   * - ``cfg_top``
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 1,280 s
+
+The last lines of each run:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 124 s
+   PASS  lvs          7 of 7 items passed, 134 s
+   PASS  drc          3 of 3 items passed, 338 s
+   PASS  power        3 of 3 items passed, 525 s
+   PASS  ir           2 of 2 items passed, 571 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cfg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   PASS  slack        36 of 36 items passed, 76 s
+   PASS  power        5 of 5 items passed, 253 s
+   PASS  lvs          7 of 7 items passed, 566 s
+   PASS  ir           2 of 2 items passed, 615 s
+   PASS  drc          3 of 3 items passed, 1277 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfg_top: 31 passed; not applicable: frozen, antenna, faults
+
+What the release runs left out or estimated, from their notes:
+
+* DRC at the top ran on 280 of the die's 1,400 windows of 10 um, as the command does for a large die, and the 376,842 markers of the 14 rules that stock blocks break too are not judged.
+* The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted, and the tiles were traced to their pins, not inside.
+* At the top, 84 of the 19,942 compare points of the equivalence check (the CRC's terms) rest on 20,000 random cycles rather than a proof.
+* Power comes from a run without cell delays, so glitch power is left out, and each tile counts at the 46.77 mW of its own run.
+* The tiles are timed at the top by their Liberty views, not flat. Flat timing is the project's own ``make flat-timing``, which passed in the ``make signoff`` run.
+* One set of RC rules serves every corner.
+* Two mutants survive at the top (one of them in a tile's dispatch) and one at the tile, within the bars.
