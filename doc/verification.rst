@@ -160,8 +160,7 @@ The simulator times are the wall time of each run with ``make bench``, which com
      - 4.5 s
      - about 6.5 s of wall time
 
-Coverage below comes from sign-off's coverage check with this bench, at both levels.
-The mutants were counted with the bench before the alignment image of the workload run was added, on the same RTL, and the gate-level runs with an earlier revision still, which had fewer directed cases.
+Coverage, mutants and the gate-level runs below come from the release runs of sign-off at both levels (``runs/release.rst``), with this bench.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +176,7 @@ The mutants were counted with the bench before the alignment image of the worklo
    * - mutants, tile
      - 30 of 30 caught over all modules, 19 of 20 in control logic (unchanged)
    * - gatesim
-     - every run passes on the synthesized and the final netlist in the build folder at the time, from three random starts and from all ones
+     - every run passes on the synthesized and the final netlist of each level, from three random starts and from all ones
 
 Each survivor of the previous revision got a directed case, except those that no input of the top can reach:
 
