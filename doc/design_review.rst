@@ -89,7 +89,7 @@ Second review
      - A memory pause before the trailer delayed ``done`` past the last write, so the commit came 11 or more cycles after it.
      - serious
      - The last token beat waits in the skid buffer for the trailer, so the end flit reaches dispatch before the last write.
-     - ``directed`` and ``random``: pauses of 20 cycles and more before the trailer, commit latency within 7 for images that keep the last beat rule. An image whose last token beat writes nothing misses (16 cycles in ``directed``), so the format forbids it (interface, Image format).
+     - ``directed`` and ``random``: pauses of 20 cycles and more before the trailer, commit latency within 7 for images that keep the last beat rule. An image whose last token beat writes nothing misses (16 cycles in ``directed``). Release 1.1 forbade it in the image format. Release 1.2 holds the latest beat that writes instead (Held beat review), and every committed image is checked.
    * - 4
      - Two-entry leaves with a five-cycle credit loop allow 2 words in 5 cycles, but the legal order 0 to 5 repeated needs 1 in 2 from one lane, so a reload took about 236 cycles.
      - serious
@@ -156,6 +156,59 @@ The review also worked cases that did not fail: a FIFO entry written and read in
      - minor
      - Measured instead: sign-off's power check on the routed tile (power note, Peak power).
      - Tile sign-off ``power`` and the ``power_mw`` goal.
+
+Held beat review
+----------------
+
+Before the RTL change for release 1.2, one reviewer read the changed plan (specification, Held beat, and the interface's Link from top to tile and Cycle figures) against the requirements, and ran a prototype of the hold in the testbench.
+No serious fault was found. Each row is a finding with its case and the fix taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The plan did not say that the trailer waits for two credits at the held beat's transmitters. With one credit left at tile 3, the held beat would take the entry kept for the end flit, and the end flit would wait a credit loop. Nor did it say that the CRC takes beats in memory order; fed as beats are sent, every image in which a silent beat passes the held one would fail its CRC.
+     - minor
+     - The trailer is taken only with two credits at each of the held beat's transmitters. The CRC takes every beat as it leaves the skid buffer.
+     - ``directed``, ``mixed`` and ``reset_axi`` reach a trailer that waits for the held beat's credits. Every run checks the CRC verdicts.
+   * - 2
+     - The plan let a dictionary beat pass the held beat. That cannot happen, and a dictionary flit after a token flit would be malformed at the tile.
+     - minor
+     - Only token beats that write nothing pass the held beat.
+     - None needed.
+   * - 3
+     - A beat that writes was defined only in the specification, so a link monitor could not be written from the interface. The commit figure had no reference point for an image that writes nothing.
+     - minor
+     - The interface defines a writing beat and the order of flits on the link. The commit figure is stated for every image that commits after at least one write.
+     - Interface specification, Link from top to tile and Cycle figures.
+   * - 4
+     - Silent flits that pass the held beat bring writing tokens closer at the tile: ``A: PE0 | Z: zero masks | B: PE0`` keeps the packing rule in memory order and breaks it in arrival order. Lanes then stall; no write or commit changes.
+     - minor
+     - The packing rule is counted over the tokens of the flits that write.
+     - Interface specification, Packing rule. The reload image has no silent flits.
+   * - 5
+     - The cost table gave flops only. Synthesis adds about 2,500 cells, since the hold's load enable is a second 512-bit mux, and the hold loads in every cycle of the peak window, about 0.9 mW.
+     - minor
+     - The table gives the synthesized cells, area and power. A clock gate would open in every peak cycle, so the hold keeps a load enable.
+     - Top synthesis summary, and the top's sign-off power.
+   * - 6
+     - The top's scan bus grows from 268 to 270 bits, while the RTL parameter, both testbenches, the layout's chain count, the integration note and the README still said 12 chains.
+     - moderate
+     - All of them change with the RTL, and the integration note gains a change note.
+     - ``make scan-shift`` over 270 chains and the floorplan check's ``scan/balance``.
+   * - 7
+     - The reset runs never reset the core while a beat is held (0 such cycles in ``reset_core``, ``reset_both`` and ``reset_commit,parity``).
+     - moderate
+     - None to the plan. The testbench resets the core during a hold and checks that no write of that image follows and that the next image commits with its exact contents.
+     - ``reset_core``.
+
+The reviewer also asked for a proof that the parser's write check equals the tile's own flit checks, since a beat misjudged either way brings the late commit back. ``make prove-beat-writes`` proves it for every flit value.
 
 Changes after the freeze
 ------------------------

@@ -232,10 +232,9 @@ The word written to a PE is the 8-bit slot and the 64-bit data (the literal's da
 A token with an all-zero mask writes nothing and is not an error.
 
 Packing rule. Any four consecutive tokens of one tile (in token order, across flits) must address four different PEs, counting every PE that a mask selects.
+Token flits that write nothing may reach the tile ahead of earlier flits (Link from top to tile), so the rule is counted over the tokens of the flits that write.
 The reload figures below hold only for images that keep this rule.
 
-Last beat rule. When ``T`` is above 0, the last token beat must hold at least one token that writes (a mask with a bit set and a slot below 64).
-The parser holds that beat until the trailer is in the skid buffer, so its writes come after the trailer however late the trailer is. A last beat with nothing to write would leave the image's last write ahead of a late trailer, and the commit would follow the trailer, not the write.
 Two writes of one image to the same PE and slot may reach the PE in either order, so an image must not rely on their order.
 
 Link from top to tile
@@ -269,7 +268,9 @@ The transmitter starts with as many credits as the tile's ingress FIFO has entri
 A dictionary or token flit needs two credits in hand and an end flit one, so the last entry is always free for an end flit.
 End flit: bit 0 is the image's verdict, 1 when the trailer's CRC did not match. Bits 127:1 are 0.
 The top sends one end flit on every link once the trailer's CRC has been compared.
-On every link the flits of one image keep their order, and no flit of the next image is sent on a link before the previous image's end flit.
+On every link the dictionary flits come first and the end flit last, and no flit of the next image is sent on a link before the previous image's end flit.
+A token beat writes when one of its four flits is well formed (none of case (d) below) and holds a token with a mask bit set and a slot below 64.
+The top holds the latest beat that writes until the next beat that writes or the trailer arrives (specification, Held beat). So the flits of writing beats keep their order on every link, and a flit of a beat that writes nothing may arrive ahead of the flits of an earlier writing beat.
 
 A flit is malformed when
 (a) ``link_kind`` is 3,
@@ -349,11 +350,11 @@ The tile has the same ports for its eight PEs (``pe_write_valid[7:0]`` and so on
 
 A PE's commit swaps its two context banks. A slot that the new image did not write therefore holds whatever that bank held before.
 
-Cycle figures, for images that keep the packing rule and the last beat rule:
+Cycle figures:
 
-* Reload, with write slots free. An image of 4,096 single-PE references, 64 slots in each of the 64 PEs, is 182 beats long.
+* Reload, for images that keep the packing rule, with write slots free. An image of 4,096 single-PE references, 64 slots in each of the 64 PEs, is 182 beats long.
   From the cycle in which its first beat is accepted at ``cm_rsp`` to the cycle in which its last PE write is accepted takes at most 200 cycles, when the memory delivers one beat every cycle.
-* Commit. ``pe_commit`` is 1 at every port at most 7 cycles after the cycle in which the image's last PE write is accepted, whatever the memory's timing and the write slots.
+* Commit, for every image that commits after at least one PE write. ``pe_commit`` is 1 at every port at most 7 cycles after the cycle in which the image's last PE write is accepted, whatever the image holds, the memory's timing and the write slots.
 
 Registers
 ---------
@@ -466,4 +467,4 @@ Test
      - 1 shifts the scan chains and enables every clock gate.
    * - ``scan_in``, ``scan_out``
      - both
-     - One bit a chain. The top has 8 x 32 tile chains and 12 of its own. Each tile chain runs from a top port to a top port. ``scan_out`` is 0 until the chains are stitched.
+     - One bit a chain. The top has 8 x 32 tile chains and 14 of its own. Each tile chain runs from a top port to a top port. ``scan_out`` is 0 until the chains are stitched.

@@ -129,9 +129,40 @@ The core pipeline, from the memory to the links:
 Order of flits. The parser takes no beat of the next image until the end flits of the current image have been handed to all eight transmitters, and each transmitter sends in the order it was given.
 So no flit of image N+1 can pass image N's end flit on any link, even while a link waits for credits.
 
-Last token beat. The parser does not forward the last token beat of an image until the trailer beat is in the skid buffer behind it.
-The CRC comparison and the end flits then follow within a fixed number of cycles, and the end flit reaches each tile's dispatch before the last word of the image can reach its PE port.
-Without this, a memory that pauses before the trailer would delay ``done`` past the last write by the length of the pause, and the commit would miss its seven cycles.
+Held beat. In the token section the parser keeps the latest beat that writes in a hold register of one beat (512 bits and its parity) until the next beat that writes, or the trailer, reaches the head of the skid buffer.
+A beat writes when one of its four flits will be dealt with a live token at its tile: the flit is well formed (interface, Link from top to tile, case (d)) and holds a token with a mask bit set and a slot below 64.
+The parser applies exactly the tile's own checks, so a held beat always makes at least one PE write.
+
+* A token beat that writes nothing is sent at once and may pass the held beat. Its flits make no write, and the tiles' outcome (error flags included) does not depend on the order of token flits. Dictionary beats come before any token beat, so they never meet a held beat.
+* A beat that writes takes the place of the held beat, and the held beat is sent to its four transmitters in the same cycle, with two credits in hand at each.
+* The trailer is taken only when the held beat's four transmitters have two credits each, and the held beat is sent in that cycle. The CRC comparison follows one cycle later and the end flits the cycle after, so the end flit reaches each tile's dispatch before the held beat's words can reach their PE ports.
+* The CRC takes every beat as it leaves the skid buffer, in memory order, whether the beat is sent or held.
+
+So every image that writes keeps at least one write until its trailer has arrived, however long the memory pauses and whatever its last flits hold, and ``done`` follows the last write within the commit budget.
+Without the hold, an image whose last token beats write nothing can have every write accepted during a pause before its trailer, and the commit follows the trailer, not the write (16 cycles in the verification note's case).
+The hold changes no write and drops no flit: a held beat is always sent before its image's end flits, whatever the verdict, and a core reset clears it with the rest of the parser.
+
+We chose the hold at the parser over two places in the tiles, because it is built once and leaves the hardened tile as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the write waits
+     - Reload
+     - Area
+     - Power
+   * - Parser, latest writing beat (chosen)
+     - 194 to 195 cycles. The last beat leaves as before, the beats ahead of it one cycle later.
+     - At synthesis the top grows from 16,366 to 18,986 cells and from 2,582 to 2,925 um2, with 514 more flops (the hold register's load enable and the select ahead of the transmitters are each a 512-bit mux). The top needs 14 scan chains in place of 12.
+     - About 0.9 mW at the top in the peak window, where every beat writes and the hold register loads in every cycle, so a clock gate would save nothing there.
+   * - Tile dispatch, latest writing flit until the end flit
+     - About 197 cycles, since each tile's last words wait for an end flit that leaves three cycles after the last token beat.
+     - About 135 flops in each of eight tiles, 1,080 in all, and a new tile layout.
+     - In the tile, against its power goal.
+   * - Port, newest word until a newer one or the image's end
+     - About 196 cycles.
+     - A third queue entry at each port to keep one write a cycle (576 flops a tile, 4,608 in all), or ``pe_write_valid`` from a gate rather than a register, and a new tile layout.
+     - In the tile, against its power goal.
 
 End flit credit. A transmitter sends a dictionary or token flit only with two credits in hand, and an end flit with one.
 Without that reserve, a PE that withholds its write slot fills the tile's ingress FIFO, the end flit waits at the transmitter for a whole credit loop (up to about nine cycles for the north tiles) after the last token flit leaves the FIFO, and ``done`` can come after the last write by more than the commit budget allows.
@@ -150,7 +181,7 @@ Cycle budgets
 
 Reload of all 64 slots of all 64 PEs by single-PE references, write slots always free: each tile receives 512 references in 86 token flits (85 of six and one of two), so ``T`` is 172 and the image is 1 + 8 + 172 + 1 = 182 beats.
 Each tile decodes three references a cycle and receives one flit of six every two cycles, so ingress and decode are matched.
-From the last token beat (beat 180), the path is skid buffer, parser, transmitter, up to two stations, tile input register, ingress FIFO, dispatch, lane (token FIFO bypassed), root, mid, leaf, queue, output register, which puts the last write near cycle 194 against the limit of 200.
+From the last token beat (beat 180), the path is skid buffer, hold register, transmitter, up to two stations, tile input register, ingress FIFO, dispatch, lane (token FIFO bypassed), root, mid, leaf, queue, output register, which puts the last write near cycle 194 against the limit of 200.
 
 Floorplan
 ---------
@@ -169,7 +200,7 @@ Test
 ----
 
 Every flop except synchronizer stages is a scan flop, in chains of at most 400 flops, balanced within 5% over the whole cluster, tile and top chains alike.
-Each tile has 32 chains, each from a top port to a top port, and the top has 12 of its own, so that its chains of about 380 flops match the tiles' 372.
+Each tile has 32 chains, each from a top port to a top port, and the top has 14 of its own, so that its chains of about 363 flops stay within 5% of the tiles' 371 and 372.
 Clock gates take ``scan_en`` on their test pin, and ``scan_en`` gets a buffer tree.
 In ``shift`` (``test_mode`` 1, ``scan_en`` 1), ``scan_clk`` reaches both domains through the two clock muxes, so every scan flop shifts on one clock and no lock-up latch is needed.
 
