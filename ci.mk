@@ -21,7 +21,7 @@ $(foreach level,cfg_tile cfg_top,$(eval $(call ci_function,$(level))))
 # behind the reset synchronizers' exception in test mode
 .PHONY: ci-reset-x
 ci-reset-x:
-	$(MAKE) --no-print-directory reset-x reset-x-cases prove-reset-bypass prove-reset-bypass-case
+	$(MAKE) --no-print-directory reset-x reset-x-cases prove-reset-bypass prove-reset-bypass-case prove-beat-writes prove-beat-writes-case
 
 # Each level is built once; its checks then run side by side, and a failing check stops none of the others.
 CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile equivalence-cfg_tile early-cfg_tile check-floorplan-cfg_tile scan-shift-cfg_tile scan-shift-cases \
