@@ -7,6 +7,7 @@ MODEL_RUN     = RUMUR=$(RUMUR) MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MO
 
 LINK_MODEL   = protocol/link_commit.m
 COMMIT_MODEL = protocol/commit_loop.m
+PARSER_MODEL = protocol/parser_commit.m
 
 .PHONY: model model-tools model-check model-mutants
 
@@ -19,6 +20,7 @@ model-tools:
 model-check: model-tools
 	$(MODEL_RUN) $(MODEL_DIR) $(LINK_MODEL)
 	$(MODEL_RUN) $(MODEL_DIR) $(COMMIT_MODEL)
+	$(MODEL_RUN) $(MODEL_DIR) $(PARSER_MODEL)
 
 # Each mutant breaks one protocol rule in a copy of its model, and must fail with the messages listed.
 
@@ -65,3 +67,14 @@ model-mutants: model-tools
 	  "pe_commit later than its cycle count after the last write"
 	$(MODEL_RUN) $(MODEL_DIR)/mutants $(COMMIT_MODEL) RESET_SKEW true \
 	  "pe_commit in the same cycle at every tile"
+
+# PARSER TO COMMIT
+	$(MODEL_RUN) $(MODEL_DIR)/mutants $(PARSER_MODEL) HOLD_WRITING_BEAT false \
+	  "pe_commit later than its cycle count after the last write" \
+	  "end flit taken after the image's last word reached its port"
+	$(MODEL_RUN) $(MODEL_DIR)/mutants $(PARSER_MODEL) TRAILER_WAITS_LAST true \
+	  "the image is committed"
+	$(MODEL_RUN) $(MODEL_DIR)/mutants $(PARSER_MODEL) END_AFTER_TRAILER 5 \
+	  "end flit taken after the image's last word reached its port"
+	$(MODEL_RUN) $(MODEL_DIR)/mutants $(PARSER_MODEL) END_AFTER_TRAILER 6 \
+	  "pe_commit later than its cycle count after the last write"
