@@ -18,7 +18,8 @@ Clocks and inputs
 
 Processes that wait on a clock change the DUT's inputs 100 ps after the edge.
 Verilator lets a process that resumes on an edge write before the edge's sequential logic has sampled, while the four-state simulator does not, so a change at the edge itself would be seen one cycle apart by the two.
-All random choices come from the bench's own generators seeded by ``+seed``, so both simulators see the same stimulus.
+All random choices come from the bench's own generators seeded by ``+seed``.
+The two simulators do not see exactly the same stimulus for a seed, though: the memory and the write-slot models draw from one generator at the same clock edge, and the packed image generator draws twice within the arguments of one call, and the order of those draws is each simulator's own. So write counts and timings differ between them for one seed, while every check applies in both.
 
 Models
 ~~~~~~
@@ -30,19 +31,19 @@ Models
    * - Model
      - Behaviour
    * - Configuration memory
-     - 1 MiB of beats. Takes requests when ``cm_req_ready`` is high (a percentage, or held low), returns the beats of each request in order after a programmable latency, with random idle cycles or a fixed pause before the last beat of every request. Drives random data while ``cm_rsp_valid`` is low. Reset by ``rst_n``, so no beat of an earlier request survives a core reset.
+     - 1 MiB of beats. Takes requests when ``cm_req_ready`` is high (a percentage, or held low), returns the beats of each request in order after a programmable latency, with random idle cycles, and a fixed pause before the last beat of every request or of a chosen one. Drives random data while ``cm_rsp_valid`` is low. Reset by ``rst_n``, so no beat of an earlier request survives a core reset.
    * - AXI4-Lite master
      - One process for each channel, so a read and a write can meet in one cycle. A write presents address and data together. Valids drop at once when ``axi_rst_n`` falls, as for a master reset by it. A write counts as taken when the readies rise, even if the valids have dropped since, because the slave takes it at the edge where it sees them.
    * - PE ports
      - 64 PE models with two context banks each, starting from known words. An accepted write goes to the inactive bank, and ``pe_commit`` swaps the banks. ``pe_write_ready`` is free, random (25% to 88%), one slot in eight for chosen ports, held low for chosen ports, and in random mode now and then held low for a whole tile or a few ports for up to 200 cycles.
    * - Image packer
-     - Builds images from token lists per tile: greedy packing of references and literals into flits, padding, the interleave of flits into beats, header, dictionary beats, CRC-32 and trailer. It can break the magic, version, dictionary count, token count and descriptor length, flip covered header bits after the CRC, corrupt the trailer's CRC, fill the ignored trailer bits, and break a token flit's header in each of the ways that the interface specification lists.
+     - Builds images from token lists per tile: greedy packing of references and literals into flits, padding, the interleave of flits into beats, header, dictionary beats, CRC-32 and trailer. It can break the magic, version, dictionary count, token count and descriptor length, flip covered header bits after the CRC, corrupt the trailer's CRC, fill the ignored trailer bits, and break a token flit's header in each of the ways that the interface specification lists. It counts the token beats after the last beat that writes, where a beat writes when one of its flits is well formed and holds a token with a PE in its mask and a slot below 64.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
 
 * ``pe_commit`` is all 64 ports or none in every cycle. Each committed image gets exactly one, after all its writes and in a cycle without one of its writes. An image that must abort gets none.
-* An image that keeps the packing rule gets its ``pe_commit`` at most 7 cycles after its last accepted write, whatever the memory and the write slots do. The largest latency of any image is printed as ``FIGURE commit_cycles``.
+* Every image that commits gets its ``pe_commit`` at most 7 cycles after its last accepted write, whatever its tokens and last flits, the memory and the write slots do. The largest latency of any image is printed as ``FIGURE commit_cycles``. The run's summary gives how many images were timed, and how many of them break the packing rule or end in token beats that write nothing.
 * Every accepted write is one that the oldest open image still owes, with its slot below 64. No write of the next image comes before every write of the current one, and for a committed image before its commit (interface specification, Done and commit).
 * Slot and data hold while a write waits.
 * After every commit and every abort the PEs' active banks equal the expected banks, which the bench keeps from the images and not from the writes it saw. At the end of a run both banks are compared.
@@ -51,6 +52,54 @@ Checks in every run
 * AXI4-Lite: ``awready`` and ``wready`` rise together, only with both valids, and for one cycle. ``bvalid`` and ``rvalid`` come in the cycle after the transfer is taken, and never without one.
 * At each idle point ``COUNTS``, ``ERROR``, ``LAST_CRC``, ``LAST_IMAGE`` and ``STATUS`` match what the loads pushed since the last reset must leave.
 * A watchdog fails a run that stops making progress.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the testbench files (``tb/cfg_top_tb.sv``, the files it includes and ``tb/bench.mk``) and the bench entry of ``design.json`` with those of release 1.1 (commit ``89a1f85``) line by line, and went through every added or removed line that fails a run, reads a register or compares contents.
+
+* Commit latency. Release 1.1 failed a late commit only for an image that kept the packing rule, and printed the latency of any other image as a note. Now every committed image that writes fails past 7 cycles, with the same message. ``FIGURE commit_cycles`` is taken as before.
+* No other check was changed or removed, and no condition of one was loosened. The new run ``held`` adds comparisons of both banks after its aborts.
+
+The rest of the diff is stimulus and bookkeeping:
+
+* The memory can pause before the last beat of one chosen request, in place of the pause for every request.
+* The packer counts the silent token beats at the end of an image, and the run's summary reports the images timed.
+* The random runs draw silent token beats at the end, so for the same seed their images differ from those of release 1.1.
+* The run ``held`` is new (Runs).
+* ``scan_in`` is tied to 0 and ``scan_out`` left open at the DUT, so the testbench builds with 12 or 14 top chains.
+* ``make bench-sim-NAME`` creates its log folder itself.
+* Beside the testbench, ``reset_x_tb`` now declares the 14 top chains of this RTL (it had 12), and ``make reset-x`` passes with it.
+
+On release 1.1's RTL, in a checkout of ``89a1f85`` with these testbench files and the ``held`` line of ``design.json`` copied in, ``make -k bench`` fails five runs, each only on the commit limit (first line of each shown), and passes the other eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - First failing line
+     - Errors
+   * - ``directed``
+     - ``ERROR at 45661.153 ns, cycle 68457: image 16: pe_commit 16 cycles after its last write, limit 7``
+     - 1
+   * - ``held``
+     - ``ERROR at 221.778 ns, cycle 332: image 8: pe_commit 10 cycles after its last write, limit 7``
+     - 61
+   * - ``random``, seed 1
+     - ``ERROR at 1990.662 ns, cycle 2984: image 24: pe_commit 10 cycles after its last write, limit 7``
+     - 5
+   * - ``random``, seed 2
+     - ``ERROR at 231.783 ns, cycle 347: image 4: pe_commit 43 cycles after its last write, limit 7``
+     - 11
+   * - ``random``, seed 3
+     - ``ERROR at 588.628 ns, cycle 882: image 8: pe_commit 51 cycles after its last write, limit 7``
+     - 11
+   * - ``random``, seed 4 (not a sign-off run)
+     - ``ERROR at 649.992 ns, cycle 974: image 8: pe_commit 37 cycles after its last write, limit 7``
+     - 12
+
+In ``held`` the pause sweep fails at a pause of 8 cycles and at every pause from 10 on (the pause of 300 gives 303 cycles), and so do the image with zero-mask tokens at the end, both images that write only in their first token beat, and one of the six back to back.
 
 Reference model
 ---------------
@@ -86,8 +135,8 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
      - The 4,096-reference reload (single-PE dictionary references, PE order 0 to 7 repeated, 64 slots in each of the 64 PEs, write slots free, one beat a cycle). The same with PE order 0 to 5 repeated (3,072 references) and with the illegal order 0,1,0,1. An image of one full-mask reference per tile that aligns the port arbiters, a short probe image, then three back-to-back images of 1,800 full-mask references per tile, alternating two complementary words.
      - ``FIGURE reload_cycles`` (limit 200, interface specification, PE write ports), the other orders' cycles (informational), ``FIGURE peak_start_ns``, ``FIGURE peak_end_ns``, ``FIGURE peak_writes_per_port_cycle`` (plan at least 0.99, checked) and ``FIGURE peak_complement_fraction`` (every successive write at a port complemented, checked). Design review rows 2, 5 and 8.
    * - ``+test=random +seed=1`` to ``3``
-     - 80 images each, half of them keeping the packing rule: references and literals with random masks, slots and entries, up to 41 tokens per tile, token sections from 0 beats, random header and trailer filler bits. Random memory latency, gaps, pauses before the trailer and request ready, random write slots with bursts. Some images carry a wrong CRC, a slot of 64 or more or a token count off by one. Pushes back to back or after idle.
-     - Contents, order and registers under arbitrary timing.
+     - 80 images each, half of them keeping the packing rule: references and literals with random masks, slots and entries, up to 41 tokens per tile, token sections from 0 beats, random header and trailer filler bits. Random memory latency, gaps, pauses before the trailer and request ready, random write slots with bursts. Some images carry a wrong CRC, a slot of 64 or more or a token count off by one. About a third of the images with tokens end in token beats that write nothing (empty padding beats, 6 to 18 tokens with no PE in some tiles, or both), most of them with a pause of up to 40 cycles before their own trailer. Pushes back to back or after idle.
+     - Contents, order and registers under arbitrary timing, and the commit latency of every committed image, whether or not it keeps the packing rule.
    * - ``+test=errors``
      - A wrong trailer CRC, and a covered header bit flipped after the CRC. Token counts of T-1, T+1 and T+128, each alone and with a good descriptor right behind. A wrong magic, version and dictionary count, and a descriptor one beat short and one beat long (whose extra beat is the next image's header), each behind a long image that the ports take slowly. Four one-beat descriptors between a slow long image and a good one, twice. One one-beat descriptor pushed nine times in a row, as fast as the register port allows. Token counts of 65,535 in a nine-beat descriptor and 65,527 in a one-beat descriptor, which agree with the descriptor only in 16 bits. A two-beat descriptor with a bad header right behind a long image that the ports take slowly, so that its last beat waits in the ingress buffer's second entry, then a good image, once without and once with a pause of one cycle before the last beat of every request. A token flit with its reserved bit set, a count of 7, a literal position at the count, a literal with a count of 0, and seven units in use. A reference to slot 64 and a literal to slot 200. A good image after each.
      - Abort (or no load for a bad header), no write of a dropped flit or token, the other tokens written, and exactly the right ``ERROR`` bits, ``COUNTS`` and ``LAST_*``. One load for each push taken. No late event after ``ERROR`` is cleared. The image behind a bad descriptor loads, so the discard ends exactly at the descriptor's last beat. Design review row 6.
@@ -95,8 +144,11 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
      - A long bad image and a short good one back to back, and a long good one and a short bad one, while one port withholds its write slot for 50 cycles. Bad means a wrong CRC, then a malformed flit.
      - Abort then commit, and commit then abort, with the right contents and ``LAST_IMAGE``. Design review row 3.
    * - ``+test=directed``
-     - Register map after reset, unmapped addresses, writes to read-only registers, partial strobes, field widths, ignored address bits, a read and a write of ``DESC_ADDR`` in the same cycle. Pushes with ``DESC_BEATS`` 0 and into a full queue. Write-one-to-clear. A timed load. Stalls of 150 cycles on every port, on the lower half of every tile, and on one port of each tile against tokens to that port alone. Two loads held by one port each for more than 65,535 cycles. A memory pause of 20 cycles before the trailer of four images that keep the packing rule, and of one whose last token flit writes nothing. Images A and B back to back with tile 5 offering a slot one cycle in eight. Twice from a core reset, every port held and then released one port at a time against 36 single-PE references for each port of each tile, the second time with the memory latency and the releases one cycle later.
-     - ``ID``, reset values, ``SLVERR`` with nothing changed, the old value for the same-cycle read, ``PUSH_REFUSED`` with nothing loaded, ``BUSY``, ``COUNTS`` four register cycles after ``pe_commit``, ``LAST_CYCLES`` and its saturation at 65,535 for both loads the reader tracks, no word lost in a stall (in the release one port at a time, every lane has more words for the held port than its leaf, the queue and the output register can take), commit latency after the pause, no write of B before A's commit.
+     - Register map after reset, unmapped addresses, writes to read-only registers, partial strobes, field widths, ignored address bits, a read and a write of ``DESC_ADDR`` in the same cycle. Pushes with ``DESC_BEATS`` 0 and into a full queue. Write-one-to-clear. A timed load. Stalls of 150 cycles on every port, on the lower half of every tile, and on one port of each tile against tokens to that port alone. Two loads held by one port each for more than 65,535 cycles. A memory pause of 20 cycles before the trailer of four images that keep the packing rule, and of one whose last token flit writes nothing while tile 7 drains a backlog (the case under Findings). Images A and B back to back with tile 5 offering a slot one cycle in eight. Twice from a core reset, every port held and then released one port at a time against 36 single-PE references for each port of each tile, the second time with the memory latency and the releases one cycle later.
+     - ``ID``, reset values, ``SLVERR`` with nothing changed, the old value for the same-cycle read, ``PUSH_REFUSED`` with nothing loaded, ``BUSY``, ``COUNTS`` four register cycles after ``pe_commit``, ``LAST_CYCLES`` and its saturation at 65,535 for both loads the reader tracks, no word lost in a stall (in the release one port at a time, every lane has more words for the held port than its leaf, the queue and the output register can take), commit latency after each pause, no write of B before A's commit.
+   * - ``+test=held``
+     - Every pause from 1 to 64 cycles and one of 300 before the trailer, each behind a last token flit that writes nothing, 65 images back to back. A last flit whose only write goes to one port of one tile while all tiles drain full-mask backlogs, with write slots at 25%, and with the other seven tiles withheld until 30 cycles after the trailer. Images that write one tile only, for each tile, then the same with the tile's write slots withheld until 0 to 14 cycles after the trailer. Four to six silent token beats at the end made of tokens with no PE, of slots from 64 to 240, and of malformed flits. Two images whose only beat that writes is the first token beat, with pauses of 30 and 64. A wrong CRC behind a silent last flit, in a low and a high tile. Six images with silent last flits back to back, with write slots at 50% and tile 5 offering one cycle in eight. A core reset 40 and 200 cycles into a 300-cycle pause before the trailer, after the last beat that writes, each followed by a good image.
+     - Commit latency of all 96 committed images. Aborts with every write made and both banks compared. ``ERROR``, ``COUNTS`` and ``LAST_*`` after each group, and after the resets ``ERROR.CORE_RESET`` with no event of the lost image. The image after a reset loads normally with no stray write. The number of the lost image's writes made before the reset is printed.
    * - ``+test=reset_core``
      - ``rst_n`` alone for 16 ``clk`` cycles, asserted in each cycle from 8 before to 12 after a push is taken, and from 4 before to 10 after the image's ``pe_commit``, each after an odd and an even number of loads. A push in the first register cycle after the core leaves reset. A reset in the middle of two queued long loads with back-pressure and register reads.
      - ``STATUS.READY`` low during the reset, no request, write or commit of the lost load afterwards, the first push loaded once if taken, ``ERROR.CORE_RESET``, ``DESC_FREE`` back to 2, ``COUNTS`` and ``LAST_*`` allowed only the events that happened, and no event once idle. Design review (second review) row 1.
@@ -116,8 +168,11 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
 Results
 -------
 
-All twelve runs pass on the RTL of this revision.
-The Verilator times are the wall time of each run with ``make bench-verilator`` (Verilator 5.046, one thread, after one build); sign-off's bench check took 63 s for the same runs, its build included.
+All thirteen runs pass on the RTL of this revision, whose parser holds the latest beat that writes (specification, Held beat), with ``FIGURE commit_cycles`` at 6 in every run and ``FIGURE reload_cycles`` at 194.
+``+test=random +seed=4``, not a sign-off run, passes too.
+The Verilator times are the wall time of each run with ``make bench-verilator`` (Verilator 5.046, one thread, after one build) on a machine shared with layout jobs, where the twelve runs of release 1.1 took 30.0 s together.
+All runs together must stay under 40 s in Verilator.
+Sign-off's bench check took 63 s for release 1.1's runs, its build included, and has not been run with this bench.
 The simulator times are the wall time of each run with ``make bench``, which compiles every run on its own and runs four at a time.
 
 .. list-table::
@@ -127,40 +182,43 @@ The simulator times are the wall time of each run with ``make bench``, which com
      - Verilator
      - Simulator
    * - ``workload``
-     - 0.16 s
-     - 1.5 s
+     - 0.78 s
+     - 5.3 s
    * - ``random`` (each of three seeds)
-     - 0.18 to 0.20 s
-     - 1.4 to 2.1 s
+     - 1.11 to 1.40 s
+     - 2.0 to 2.1 s
    * - ``errors``
-     - 0.15 s
-     - 1.6 s
+     - 1.06 s
+     - 1.8 s
    * - ``mixed``
-     - 0.03 s
-     - 0.6 s
+     - 0.11 s
+     - 0.8 s
    * - ``directed``
-     - 1.10 s
-     - 3.4 s
+     - 7.55 s
+     - 4.9 s
+   * - ``held``
+     - 1.17 s
+     - 1.7 s
    * - ``reset_core``
-     - 0.58 s
-     - 2.1 s
+     - 3.94 s
+     - 3.0 s
    * - ``reset_axi``
-     - 0.68 s
-     - 3.6 s
+     - 4.43 s
+     - 3.4 s
    * - ``reset_both``
-     - 0.62 s
-     - 2.3 s
+     - 3.90 s
+     - 2.8 s
    * - ``reset_commit,parity``
-     - 0.54 s
-     - 1.9 s
+     - 3.49 s
+     - 3.4 s
    * - ``model``
-     - 0.04 s
-     - 0.6 s
-   * - all twelve
-     - 4.5 s
-     - about 6.5 s of wall time
+     - 0.17 s
+     - 0.7 s
+   * - all thirteen
+     - 30.3 to 31.3 s in three passes
+     - about 10.7 s of wall time
 
-Coverage, mutants and the gate-level runs below come from the release-1.1 runs of sign-off at both levels (``runs/release.rst``), with this bench.
+Coverage, mutants and the gate-level runs below come from the release-1.1 runs of sign-off at both levels (``runs/release.rst``), with the bench of release 1.1. They have not been run again with this one.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +317,8 @@ The expected chain lengths come from the same netlist, so a miswired chain that 
 Decisions the specification leaves open
 ---------------------------------------
 
-* The commit figure of the interface specification (PE write ports) is stated for images that keep the packing rule, so the bench checks the 7 cycles on those alone. It reads the rule as no PE addressed twice by any four consecutive tokens of a tile, and takes a token with no PE in its mask to break it. The write slots do not matter to the check, since withheld slots can only delay the last write.
+* The commit figure of the interface specification (PE write ports) holds for every image that commits, so the bench times each of them from its last accepted write. An image that commits without a single write has no last write and is not timed. The write slots do not matter to the check, since withheld slots can only delay the last write.
+* For its summary the bench reads the packing rule as no PE addressed twice by any four consecutive tokens of a tile, and takes a token with no PE in its mask to break it.
 * A malformed flit is dropped alone, and the tile writes the other flits of its image. An image that must abort still makes every write that it does not drop, before the abort.
 * The slave takes a write at the edge where it sees both valids (interface specification, Registers), so a write whose readies rise after the register reset has started is counted as taken, and its descriptor may load.
 * After both resets together, ``ERROR`` reads 0, since the register domain was never running while the core was in reset.
@@ -270,7 +329,7 @@ Decisions the specification leaves open
 Findings
 --------
 
-* An image whose last token flit writes nothing (a literal with no PE) commits 16 cycles after its last write when the memory pauses 20 cycles before the trailer and another tile is still draining words from earlier flits meanwhile. The last token beat waits for the trailer as specified, but it brings no write, so the writes end during the pause. ``directed`` prints the case, and about one random seed in six meets it (``+test=random +seed=4`` does). Such an image breaks the packing rule, so the interface specification does not promise 7 cycles for it, but the block's target (commit at every port at most 7 cycles after the last PE write is accepted) states no such condition. Either the target or the design needs a decision.
+* An image whose last token flit writes nothing (a literal with no PE) commits 16 cycles after its last write when the memory pauses 20 cycles before the trailer and another tile is still draining words from earlier flits meanwhile. The last token beat waits for the trailer as specified, but it brings no write, so the writes end during the pause. ``directed`` prints the case, and about one random seed in six meets it (``+test=random +seed=4`` does). Such an image breaks the packing rule, so the interface specification does not promise 7 cycles for it, but the block's target (commit at every port at most 7 cycles after the last PE write is accepted) states no such condition. Either the target or the design needs a decision. The bench now times every committed image, and on release 1.1's RTL ``directed`` fails on this case with ``ERROR at 45661.153 ns, cycle 68457: image 16: pe_commit 16 cycles after its last write, limit 7``.
 
 Not covered
 -----------
