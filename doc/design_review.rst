@@ -228,3 +228,6 @@ Each change to the RTL after its freeze (specification, RTL freeze), with the re
    * - ``eb48d9e``
      - Clock gating review, row 3, and the trial tile's clock report: 811 clock buffers and a mean port register arrival of 233 ps at SS, over the tile's share of 150 to 220 ps.
      - The gate wrapper uses ``ICGx5`` in place of ``ICGx1``.
+   * - ``4e80bee``
+     - The testbench's case in the verification note (Findings) and ``+test=random +seed=4``: an image whose last token flit writes nothing committed 16 cycles after its last write when the memory paused 20 cycles before the trailer. With every committed image checked, release 1.1's RTL fails ``directed``, ``held`` and ``random`` seeds 1 to 4 on the 7-cycle limit. Held beat review.
+     - The parser holds the latest token beat that writes until the next one or the trailer (specification, Held beat), and the top's own scan chains go from 12 to 14.

@@ -319,7 +319,7 @@ The derivation of every budget is in the timing note (Clocking and budgets, Top 
 Test
 ----
 
-The block is full scan with 268 chains, each from a ``scan_in`` pin to the ``scan_out`` pin of the same index.
+The block is full scan with 270 chains, each from a ``scan_in`` pin to the ``scan_out`` pin of the same index.
 
 .. list-table::
    :header-rows: 1
@@ -332,12 +332,12 @@ The block is full scan with 268 chains, each from a ``scan_in`` pin to the ``sca
      - 32 chains of tile ``t``, passing straight through from the top's pins
      - 371 (13 chains) or 372 (19 chains)
      - beside the tile, on its outer edge
-   * - 256 to 267
-     - 12 chains of the top's own flops
-     - 380 or 381
+   * - 256 to 269
+     - 14 chains of the top's own flops
+     - 362 or 363
      - south end of the spine
 
-They hold 99,693 scan flops: 11,891 in each tile and 4,565 in the top.
+They hold 100,207 scan flops: 11,891 in each tile and 5,079 in the top.
 The four synchronizer flops of the two resets are the only flops outside the chains.
 The scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, so a chain of odd length gives back its input inverted.
 

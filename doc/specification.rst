@@ -218,3 +218,6 @@ At freeze the tile measured 90.504 x 135.756 um (12,286 um2, core 11,783 um2) at
 Release 1.1 reopened the tile's RTL for its peak power (power note, Peak power), and the two changes stand in the review table (Design review, Changes after the freeze).
 The gates removed the write-enable muxes, so the tile's outline was derived again: 81.216 x 121.824 um (9,894 um2, core 9,460 um2) at 64.7% final utilization.
 The spine with its channels of 5.040 um (west) and 5.022 um (east) is 58.176 x 498.240 um (28,985 um2), the die 225.216 x 498.240 um (112,212 um2), and the channels between the tiles of a stack 2.016 um.
+
+Release 1.2 reopened the top's RTL so that every image that commits meets the commit figure (Held beat), and the change stands in the review table (Design review, Held beat review and Changes after the freeze).
+The tiles are unchanged, and so are the outlines, die and channels of release 1.1.
