@@ -66,12 +66,12 @@ The rest of the diff is stimulus and bookkeeping:
 * The memory can pause before the last beat of one chosen request, in place of the pause for every request.
 * The packer counts the silent token beats at the end of an image, and the run's summary reports the images timed.
 * The random runs draw silent token beats at the end, so for the same seed their images differ from those of release 1.1.
-* The run ``held`` is new (Runs).
+* The test ``held`` is new (Runs). Sign-off takes at most twelve runs, so it runs in one simulation after ``directed`` (``+test=directed,held``).
 * ``scan_in`` is tied to 0 and ``scan_out`` left open at the DUT, so the testbench builds with 12 or 14 top chains.
 * ``make bench-sim-NAME`` creates its log folder itself.
 * Beside the testbench, ``reset_x_tb`` now declares the 14 top chains of this RTL (it had 12), and ``make reset-x`` passes with it.
 
-On release 1.1's RTL, in a checkout of ``89a1f85`` with these testbench files and the ``held`` line of ``design.json`` copied in, ``make -k bench`` fails five runs, each only on the commit limit (first line of each shown), and passes the other eight.
+On release 1.1's RTL, in a checkout of ``89a1f85`` with these testbench files and a ``held`` run added to ``design.json``, ``make -k bench`` failed five runs, each only on the commit limit (first line of each shown), and passed the other eight. ``held`` ran there as a run of its own, before it joined ``directed``.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
    * - ``+test=directed``
      - Register map after reset, unmapped addresses, writes to read-only registers, partial strobes, field widths, ignored address bits, a read and a write of ``DESC_ADDR`` in the same cycle. Pushes with ``DESC_BEATS`` 0 and into a full queue. Write-one-to-clear. A timed load. Stalls of 150 cycles on every port, on the lower half of every tile, and on one port of each tile against tokens to that port alone. Two loads held by one port each for more than 65,535 cycles. A memory pause of 20 cycles before the trailer of four images that keep the packing rule, and of one whose last token flit writes nothing while tile 7 drains a backlog (the case under Findings). Images A and B back to back with tile 5 offering a slot one cycle in eight. Twice from a core reset, every port held and then released one port at a time against 36 single-PE references for each port of each tile, the second time with the memory latency and the releases one cycle later.
      - ``ID``, reset values, ``SLVERR`` with nothing changed, the old value for the same-cycle read, ``PUSH_REFUSED`` with nothing loaded, ``BUSY``, ``COUNTS`` four register cycles after ``pe_commit``, ``LAST_CYCLES`` and its saturation at 65,535 for both loads the reader tracks, no word lost in a stall (in the release one port at a time, every lane has more words for the held port than its leaf, the queue and the output register can take), commit latency after each pause, no write of B before A's commit.
-   * - ``+test=held``
+   * - ``+test=directed,held`` (the second test)
      - Every pause from 1 to 64 cycles and one of 300 before the trailer, each behind a last token flit that writes nothing, 65 images back to back. A last flit whose only write goes to one port of one tile while all tiles drain full-mask backlogs, with write slots at 25%, and with the other seven tiles withheld until 30 cycles after the trailer. Images that write one tile only, for each tile, then the same with the tile's write slots withheld until 0 to 14 cycles after the trailer. Four to six silent token beats at the end made of tokens with no PE, of slots from 64 to 240, and of malformed flits. Two images whose only beat that writes is the first token beat, with pauses of 30 and 64. A wrong CRC behind a silent last flit, in a low and a high tile. Six images with silent last flits back to back, with write slots at 50% and tile 5 offering one cycle in eight. A core reset 40 and 200 cycles into a 300-cycle pause before the trailer, after the last beat that writes, each followed by a good image.
      - Commit latency of all 96 committed images. Aborts with every write made and both banks compared. ``ERROR``, ``COUNTS`` and ``LAST_*`` after each group, and after the resets ``ERROR.CORE_RESET`` with no event of the lost image. The image after a reset loads normally with no stray write. The number of the lost image's writes made before the reset is printed.
    * - ``+test=reset_core``
@@ -168,7 +168,7 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
 Results
 -------
 
-All thirteen runs pass on the RTL of this revision, whose parser holds the latest beat that writes (specification, Held beat), with ``FIGURE commit_cycles`` at 6 in every run and ``FIGURE reload_cycles`` at 194.
+All twelve runs pass on the RTL of this revision, whose parser holds the latest beat that writes (specification, Held beat), with ``FIGURE commit_cycles`` at 6 in every run and ``FIGURE reload_cycles`` at 194.
 ``+test=random +seed=4``, not a sign-off run, passes too.
 The Verilator times are the wall time of each run with ``make bench-verilator`` (Verilator 5.046, one thread, after one build) on a machine shared with layout jobs, where the twelve runs of release 1.1 took 30.0 s together.
 All runs together must stay under 40 s in Verilator.
@@ -214,7 +214,7 @@ The simulator times are the wall time of each run with ``make bench``, which com
    * - ``model``
      - 0.17 s
      - 0.7 s
-   * - all thirteen
+   * - all twelve
      - 30.3 to 31.3 s in three passes
      - about 10.7 s of wall time
 
