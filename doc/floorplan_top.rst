@@ -52,7 +52,7 @@ Spine
 The spine is full height.
 Its width is set by two loads:
 
-* The pins at its south end: 564 configuration memory pins, 106 register pins, the clocks, resets, test pins and the top's own 24 scan pins, 701 in all (run top-21).
+* The pins at its south end: 564 configuration memory pins, 106 register pins, the clocks, resets, test pins and the top's own 28 scan pins, 705 in all (run top-26).
   On M5 and M7 at two tracks from pin to pin, 48 um holds 500 pins on M5 and 375 on M7.
 * The six links that run north, 131 wires each (flit, kind, valid and credit), with ``done``, ``commit``, ``abort`` and the resets.
   The spine and its two channels offer about 2,000 vertical tracks on M3, M5 and M7 after the straps and the router's reserve, so the links take well under half of them.
@@ -90,7 +90,7 @@ All other ports are placed at the south end of the spine by the pin placer.
      - south, within the spine
      - M5, M7
      - by the pin placer
-   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 267
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 269
      - south, within the spine
      - M5, M7
      - by the pin placer
@@ -142,27 +142,31 @@ Clock tree
 ----------
 
 The clock enters at the south end and passes the test clock mux, which the placer puts in the spine between the first two tile rows.
-The tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views (193 ps at SS in run top-21), so it reaches them earlier than the spine's registers by that delay.
+The tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views (193 ps at SS in run top-26), so it reaches them earlier than the spine's registers by that delay.
 The tree is built from LVT buffers, routed on M6 and M7 and estimated on M7, and its skew is bounded.
-Its mean arrival at the spine's registers is 507.0 ps at SS and 324.6 ps at FF from an ideal edge at the port, without derates (run top-21, ``make clock-insertion``), because it must reach the farthest tiles about 190 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
+Its mean arrival at the spine's registers is 495.6 ps at SS and 313.7 ps at FF from an ideal edge at the port, without derates (run top-26, ``make clock-insertion``), because it must reach the farthest tiles about 190 ps early. An RVT tree on M4 to M7 took 630 ps at SS, and every port path paid the 5% derate on that length.
 Moving the mux to the south end of the spine made the tree 20 to 35 ps longer, so the mux stays where the placer puts it.
 After the tree, a buffer is put before a tile's clock pin where the tile's registers would otherwise come ahead of the spine's, since a tile early by 12 to 26 ps cost ``pe_write_ready`` about 20 ps.
 
 ``clk`` and ``axi_clk`` are synchronous and timed as one, but their trees are built apart, and the core tree is the longer because it waits for the tiles.
-After the tree is built, LVT delay cells at the ``axi_clk`` port bring the register domain's mean arrival to within 20 ps of the core domain's at SS, the corner at which the clock script compares them (2.2 ps on placement estimates in run top-21, 8.6 ps late after routing). At FF it stays 20.8 ps early (run top-21). RVT delay cells balanced it at SS but left it 39 ps early at FF.
+After the tree is built, LVT delay cells at the ``axi_clk`` port bring the register domain's mean arrival to within 20 ps of the core domain's at SS, the corner at which the clock script compares them (2.2 ps on placement estimates in run top-26, 2.1 ps late after routing). At FF it stays 19.3 ps early (run top-26). RVT delay cells balanced it at SS but left it 39 ps early at FF.
 The cells stay ahead of the register domain's test mux. The tree builder already balances ``scan_clk`` at the two muxes, so cells behind the mux delayed the register domain twice in ``shift`` and broke hold by 131 ps (run top-10).
 
 Routing and ECO
 ---------------
 
-The top routes on M2 to M7 with a global-route capacity cut of 20% on those layers, and the clock on M6 and M7. A cut of 25% left three gcells in the spine one track over.
+The top routes on M2 to M7 with a global-route capacity cut of 15% on those layers, and the clock on M6 and M7.
+A cut of 25% left three gcells in the spine one track over. With the held beat's datapath in the south band, 20% left two gcells of that band one track over, and at 15% global routing ends without overflow (run top-26).
 After global routing, setup is repaired to a 20 ps margin and hold to 5 ps at FF, since flat timing and sign-off read port paths up to 15 and 10 ps worse than the flow.
 Hold buffers put in on placement estimates outgrow what the routes need, so those on paths within 20 ps of missing setup are taken out again, as many as the endpoint's hold slack above 12 ps pays for at about 16 ps a buffer, and both repairs run once more.
 The flow's constraints time every port against ``scan_clk`` as well as against its functional clock, with the test controller's budgets, so that hold is repaired for ``shift`` too.
 
-After detailed routing, up to two ECO rounds repair the extracted layout where setup is under its margin or hold under 4 ps, since sign-off reads hold in ``shift`` up to 3 ps worse than the flow: the hold padding is trimmed on setup-critical paths, setup and hold are repaired, only the nets whose pins changed are routed again, and the layout is extracted anew.
-Where hold still lacks a few picoseconds on a path that cannot take a buffer's setup cost, an LVT cell on it goes to its RVT twin if setup keeps 10 ps. That adds a few picoseconds at both corners on the same footprint and wires (six cells in run top-13, none in run top-21).
-Last, on every path that still lacks 20 ps of setup, the hold buffers go to their LVT twins while the endpoint keeps 4 ps of hold, as in the tile (Tile floorplan, Routing and ECO). In run top-21 this swapped 149 buffers on the configuration memory inputs, and setup in the flow went from 2.2 to 10.0 ps.
+After detailed routing, up to three ECO rounds repair the extracted layout where setup is under its margin or hold under 4 ps, since sign-off reads hold in ``shift`` up to 3 ps worse than the flow: the hold padding is trimmed on setup-critical paths, setup and hold are repaired, only the nets whose pins changed are routed again, and the layout is extracted anew.
+The held beat brought the third round, which mends what the second round's new wires cost. In run top-26 the rounds started with setup at -19.5, +1.4 and +4.4 ps and hold at -3.4, -0.7 and +2.0 ps.
+Where hold still lacks a few picoseconds on a path that cannot take a buffer's setup cost, an LVT cell on it goes to its RVT twin if setup keeps 10 ps. That adds a few picoseconds at both corners on the same footprint and wires (six cells in run top-13, one in run top-26).
+Last, on every path that still lacks 20 ps of setup, the hold buffers go to their LVT twins while the endpoint keeps 4 ps of hold, as in the tile (Tile floorplan, Routing and ECO).
+A swap is also undone where it takes the design's worst hold below where it stood before the swaps, or below 4 ps if it stood higher. A hold buffer can serve several endpoints, and swaps checked at their own endpoint alone took the top's hold from 2.3 to 1.0 ps (run top-22).
+In run top-26 the swap for setup took 131 buffers to LVT and left setup at 4.7 ps and hold at 3.9 ps in the flow.
 
 Scan
 ----

@@ -5,8 +5,19 @@ The cluster's configuration loader is placed as one hard block, ``cfg_top``, whi
 It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
 Signal behaviour is specified in the interface note and is not repeated here.
 
-Layout figures in this note are from run top-21 with the tile of run tile-11, the layouts of release 1.1 at commit ``89a1f85``. The release run at that commit rebuilt both layouts from a clean checkout identical to these, DEF for DEF.
+Layout figures in this note are from run top-26 with the tile of run tile-11, the layouts of release 1.2 at commit ``3755d8a``, rebuilt from a clean checkout. A figure that names run top-21 was not read again on run top-26.
 The clock figures were measured on that routed top, as described under Clocks.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the top's parser so that every image that commits gets ``pe_commit`` at most 7 cycles after its last accepted PE write (specification, Held beat). The tiles, the outline, the PE and memory pins and the bumps are those of release 1.1.
+
+* The parser holds the latest token beat that writes until the next one or the trailer. An image whose last token beats write nothing therefore makes its last write after its trailer has arrived, so that write can come later than in release 1.1, by up to the memory's pause before the trailer, and ``pe_commit`` follows it in 6 cycles, as for every other image.
+* Images no longer need the last beat rule of release 1.1: the last token beat may write nothing. The packing rule remains a condition of the reload figure alone, counted over the tokens of the flits that write.
+* The reload of 4,096 references still takes 194 cycles from the first beat to the last write.
+* The scan bus has 270 chains, two more than release 1.1: ``scan_in[268]``, ``scan_in[269]``, ``scan_out[268]`` and ``scan_out[269]`` are new pins at the south end of the spine, and the top's 14 chains hold 362 or 363 flops (Test).
+* The spine's clock arrivals, the top's power and its drop moved a little, and the tables below give release 1.2's figures.
 
 Outline
 -------
@@ -63,14 +74,14 @@ A port that serves one tile pin alone sits on the die edge level with that pin a
      - east
      - M4
      - as on the west edge
-   * - ``cm_*``, ``s_axi_*``, ``clk``, ``axi_clk``, ``scan_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 267
+   * - ``cm_*``, ``s_axi_*``, ``clk``, ``axi_clk``, ``scan_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 269
      - south
      - M5 and M7
-     - x = 88.524 to 136.620, 701 pins placed by the pin placer
+     - 705 pins placed by the pin placer within x = 88.52 to 136.70
 
 Within a group the edge pins stand one every 0.144 um (every third M4 track), and each is 0.084 x 0.024 um.
 The south pins are 0.024 x 0.084 um on M5 and 0.032 x 0.069 um on M7.
-The clock, reset and test pins lie among them at these places:
+In run top-21 the clock, reset and test pins lay among them at these places, which were not read again on run top-26:
 
 .. list-table::
    :header-rows: 1
@@ -165,60 +176,60 @@ A tile's registers are its ``clk`` pin's arrival plus the insertion of the tile'
      - Tile registers (ps)
    * - ``clk``, func
      - SS
-     - 491.5 / 507.0 / 523.0
-     - 298.6 to 322.2
-     - 480.8 to 539.7
+     - 474.4 / 495.6 / 513.7
+     - 289.6 to 319.8
+     - 472.2 to 537.3
    * - ``clk``, func
      - TT
-     - 379.2 / 390.7 / 403.3
-     - 228.8 to 246.4
-     - 363.4 to 407.7
+     - 365.0 / 379.4 / 392.7
+     - 221.4 to 242.2
+     - 356.3 to 403.6
    * - ``clk``, func
      - FF
-     - 315.0 / 324.6 / 335.7
-     - 189.2 to 203.0
-     - 297.4 to 333.3
+     - 302.9 / 313.7 / 324.0
+     - 183.0 to 199.2
+     - 291.3 to 329.5
    * - ``axi_clk``, func
      - SS
-     - 506.7 / 515.6 / 524.4
+     - 489.0 / 497.7 / 507.3
      -
      -
    * - ``axi_clk``, func
      - TT
-     - 375.3 / 382.1 / 391.3
+     - 363.0 / 369.5 / 378.1
      -
      -
    * - ``axi_clk``, func
      - FF
-     - 297.8 / 303.8 / 312.9
+     - 289.2 / 294.4 / 302.1
      -
      -
    * - ``scan_clk``, shift
      - SS
-     - 509.5 / 526.2 / 545.8
-     - 316.5 to 341.0
-     - 498.8 to 558.5
+     - 492.7 / 514.5 / 532.7
+     - 308.0 to 338.8
+     - 490.5 to 556.3
    * - ``scan_clk``, shift
      - TT
-     - 393.2 / 404.9 / 417.9
-     - 242.7 to 261.0
-     - 377.3 to 422.3
+     - 379.0 / 393.5 / 407.3
+     - 235.5 to 256.8
+     - 370.3 to 418.2
    * - ``scan_clk``, shift
      - FF
-     - 324.0 / 336.2 / 348.0
-     - 201.0 to 215.3
-     - 309.2 to 345.6
+     - 313.2 / 325.2 / 336.1
+     - 194.7 to 211.4
+     - 303.1 to 341.7
 
-The top has 4,229 registers on ``clk`` and 340 on ``axi_clk``, and all 4,569 are on ``scan_clk`` in shift.
-Tiles 2, 3, 6 and 7 have a delay cell ahead of their ``clk`` pin, from the step that balances the tiles against the spine, so their pins come 7 to 12 ps after the others at SS.
-The tile's views give 181.9 to 217.5 ps from the pin to its registers at SS, 133.9 to 161.7 ps at TT and 107.5 to 130.9 ps at FF at these slews.
+The top has 4,743 registers on ``clk`` and 340 on ``axi_clk``, and all 5,083 are on ``scan_clk`` in shift.
+Tiles 1, 3, 5 and 7 have one delay cell ahead of their ``clk`` pin and tiles 2 and 6 have two, from the step that balances the tiles against the spine, so their pins come 12 to 19 ps after those of tiles 0 and 4 at SS.
+The tile's views give 181.9 to 217.7 ps from the pin to its registers at SS, 134.0 to 161.9 ps at TT and 107.5 to 131.0 ps at FF at these slews.
 The tile's own abstract stage, with its 5% derates, reports 166.9 to 220.8 ps at SS, 123.6 to 164.6 ps at TT and 99.5 to 133.4 ps at FF.
 
-The ``axi_clk`` registers come 8.6 ps after the ``clk`` registers at SS and 20.8 ps ahead of them at FF, because the balance of the two trees is made at SS alone (Open items).
-In release 1.0, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moved later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load. That was not measured again for release 1.1.
+The ``axi_clk`` registers come 2.1 ps after the ``clk`` registers at SS and 19.3 ps ahead of them at FF, because the balance of the two trees is made at SS alone (Open items).
+In release 1.0, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moved later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load. That was not measured again for releases 1.1 and 1.2.
 The sign-off derates of 5%, early and late, leave the means within 1 ps and widen each register's window by about a tenth of its arrival.
 
-``make clock-insertion`` makes the table in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-21) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
+``make clock-insertion`` makes the table in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-26) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
 On the layout of release 1.0 it gives that release's table to within 0.3 ps.
 
 Resets

@@ -358,3 +358,58 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 4,617
      - ``power_recovery.rst``
+   * - top-22
+     - top
+     - ``4e80bee``
+     - final
+     - 6.9
+     - 0.0
+     - 1.0
+     - not read
+     - 0
+     - 4,948
+     - ``held_beat.rst``
+   * - top-23
+     - top
+     - not committed
+     - final
+     - -99.4
+     - -193.0
+     - 4.0
+     - not read
+     - not read
+     - 5,108
+     - ``held_beat.rst``
+   * - top-24
+     - top
+     - ``2fe8cb8``
+     - final
+     - 6.5
+     - 0.0
+     - 2.5
+     - 2
+     - 0
+     - 4,948
+     - ``held_beat.rst``
+   * - top-25
+     - top
+     - not committed
+     - global route
+     - -109.1
+     - not read
+     - not read
+     - 331
+     - not read
+     - not read
+     - ``held_beat.rst``
+   * - top-26
+     - top
+     - ``3755d8a``
+     - final
+     - 4.5
+     - 0.0
+     - 3.9
+     - 0
+     - 0
+     - 5,149
+     - ``held_beat.rst``
