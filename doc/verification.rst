@@ -304,11 +304,14 @@ Each of these has a make target, and a target ending in ``-cases`` that runs it 
      - ``reset_x_tb`` starts every data input unknown, holds both resets for their minimum lengths, releases them together, and checks in four states for 254 cycles that no control output of the top (memory and AXI4-Lite handshakes, ``pe_write_valid``, ``pe_commit``) is unknown, and that each payload is known while its valid is 1. ``reset-x-netlist`` runs it on the synthesized netlists.
      - copies of the RTL without the reset of ``s_axi_bvalid`` or of a port's ``write_valid``
    * - ``scan-shift-cfg_tile``, ``scan-shift-cfg_top``
-     - Shifts its own pseudo-random sequence into every chain of the routed netlists (the whole cluster at the top, 268 chains) and checks that each comes back after exactly the length and with the polarity that walking the netlist gives, with nothing unknown after the flush.
+     - Shifts its own pseudo-random sequence into every chain of the routed netlists (the whole cluster at the top, 270 chains) and checks that each comes back after exactly the length and with the polarity that walking the netlist gives, with nothing unknown after the flush.
      - a tile netlist with one chain's SI and another's SE tied low
    * - ``prove-reset-bypass``
      - Proves that with ``test_mode`` at 1 both domain resets equal their ports whatever the synchronizers hold, which the test-mode exception on the synchronizers' first stages rests on.
      - a copy of the reset block without the bypass
+   * - ``prove-beat-writes``
+     - Proves, for every value of a 512-bit beat, that the parser's write check (``cfg_top_beat_writes``) equals the OR over the four flits of the tile ingress's own checks (``~in_header_bad & |in_live``), read from the ingress RTL with its input register cut. The dictionary count and the link kind stay outside the proof, since in the token section the parser sends only token flits, after the four dictionary flits of the image on every link.
+     - a copy of the write check that lets a count of 7 through
 
 Timing across the hierarchy (``make flat-timing``) and the layout checks are described in the timing note and the floorplan notes.
 The scan shift simulation has no timing, so it cannot show a chain that shifts too early; hold on the chains is left to timing analysis.
