@@ -26,7 +26,14 @@ The plan put most of the 27 mW in the clock pins of 9,000 flops and in the 73 ou
    * - 1.1, ``89a1f85``
      - 23.06
      - 212.8
-     - release 1.1's ``make signoff`` (``runs/make_signoff.rst``)
+     - release 1.1's ``make signoff``
+   * - 1.2, ``3755d8a``
+     - 23.06
+     - 214.8
+     - release 1.2's ``make signoff`` (``runs/make_signoff.rst``)
+
+Release 1.2 changed only the top, and its tile is release 1.1's, DEF for DEF.
+In sign-off the spine's own cells draw 30.3 mW of the cluster's 214.8 mW, 2.0 mW more than in release 1.1, with the held beat's 514 flops, its select and the write check added (specification, Held beat). The top's power was not split by unit.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -451,7 +458,7 @@ The activity run is repeated only when the content of the netlist, the testbench
 Static drop is linear in current, so the analysis runs at peak power and every drop is scaled by 1.25. The tile's own drop is its sign-off figure, scaled the same way, and is added to the top's drop at that instance.
 ``make ir-report-cases`` shows the report failing with tiles at 100 mW, without the tile's sign-off report, with an empty activity file, with an activity file whose instances the design lacks, and with an activity simulated on another netlist.
 
-The release-1.1 run (``make signoff`` at commit ``89a1f85``, ``runs/make_signoff.rst``) gave, with each tile at 23.06 mW and the spine's cells at 28.5 mW, both at TT in the peak window:
+The release-1.2 run (``make signoff`` at commit ``3755d8a``, ``runs/make_signoff.rst``) gave, with each tile at 23.06 mW and the spine's cells at 30.5 mW, both at TT in the peak window:
 
 .. list-table::
    :header-rows: 1
@@ -463,98 +470,98 @@ The release-1.1 run (``make signoff`` at commit ``89a1f85``, ``runs/make_signoff
      - Sum at 1.25 times peak (%)
    * - ``u_tile0``
      - VDD
-     - 0.746
+     - 0.740
      - 0.333
-     - 1.079
+     - 1.073
    * - ``u_tile0``
      - VSS
-     - 0.836
+     - 0.843
      - 0.293
-     - 1.129
+     - 1.136
    * - ``u_tile1``
      - VDD
-     - 0.677
+     - 0.668
      - 0.333
-     - 1.010
+     - 1.002
    * - ``u_tile1``
+     - VSS
+     - 0.578
+     - 0.293
+     - 0.871
+   * - ``u_tile2``
+     - VDD
+     - 0.663
+     - 0.333
+     - 0.996
+   * - ``u_tile2``
+     - VSS
+     - 0.605
+     - 0.293
+     - 0.898
+   * - ``u_tile3``
+     - VDD
+     - 0.909
+     - 0.333
+     - 1.242
+   * - ``u_tile3``
      - VSS
      - 0.585
      - 0.293
      - 0.878
-   * - ``u_tile2``
-     - VDD
-     - 0.652
-     - 0.333
-     - 0.986
-   * - ``u_tile2``
-     - VSS
-     - 0.593
-     - 0.293
-     - 0.886
-   * - ``u_tile3``
-     - VDD
-     - 0.917
-     - 0.333
-     - 1.251
-   * - ``u_tile3``
-     - VSS
-     - 0.590
-     - 0.293
-     - 0.883
    * - ``u_tile4``
      - VDD
-     - 1.624
+     - 1.636
      - 0.333
-     - 1.958
+     - 1.969
    * - ``u_tile4``
      - VSS
-     - 1.347
+     - 1.358
      - 0.293
-     - 1.640
+     - 1.651
    * - ``u_tile5``
+     - VDD
+     - 1.212
+     - 0.333
+     - 1.546
+   * - ``u_tile5``
+     - VSS
+     - 1.363
+     - 0.293
+     - 1.656
+   * - ``u_tile6``
+     - VDD
+     - 1.279
+     - 0.333
+     - 1.612
+   * - ``u_tile6``
+     - VSS
+     - 1.374
+     - 0.293
+     - 1.667
+   * - ``u_tile7``
      - VDD
      - 1.222
      - 0.333
      - 1.556
-   * - ``u_tile5``
-     - VSS
-     - 1.372
-     - 0.293
-     - 1.665
-   * - ``u_tile6``
-     - VDD
-     - 1.257
-     - 0.333
-     - 1.590
-   * - ``u_tile6``
-     - VSS
-     - 1.367
-     - 0.293
-     - 1.660
-   * - ``u_tile7``
-     - VDD
-     - 1.229
-     - 0.333
-     - 1.563
    * - ``u_tile7``
      - VSS
-     - 1.735
+     - 1.724
      - 0.293
-     - 2.028
+     - 2.017
    * - spine's own cells
      - VDD
-     - 1.606
+     - 1.628
      - -
-     - 1.606
+     - 1.628
    * - spine's own cells
      - VSS
-     - 1.598
+     - 1.521
      - -
-     - 1.598
+     - 1.521
 
-Every row is within the 3% per rail. The worst is ``u_tile7`` on VSS at 2.028%, at the die's north-east corner.
+Every row is within the 3% per rail. The worst is ``u_tile7`` on VSS at 2.017%, at the die's north-east corner.
 The committed excerpt of the report is ``runs/ir_instances.txt``.
 
 The worst drops lie along the die's east edge, most at its corners. The last bump column stands 50 um from that edge, and the first 25 um from the west edge.
-Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.88% on VDD and 1.00% on VSS at peak power in the release-1.1 run, both in the east edge strip (beside ``u_tile4`` and ``u_tile7``), against the top's share of 1.9%.
+Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.91% on VDD and 0.93% on VSS at peak power in the release-1.2 run, both in the east edge strip (beside ``u_tile4`` and ``u_tile7``), against the top's share of 1.9%.
 An earlier grid with M5 and M6 at a 10.8 um pitch dropped 2.7% at the plan's 27 mW a tile, nearly all of it in the rails on their way to the M5 straps, which set the M5 pitch at 2.16 um.

@@ -218,7 +218,7 @@ The simulator times are the wall time of each run with ``make bench``, which com
      - 30.3 to 31.3 s in three passes
      - about 10.7 s of wall time
 
-Coverage, mutants and the gate-level runs below come from the release-1.1 runs of sign-off at both levels (``runs/release.rst``), with the bench of release 1.1. They have not been run again with this one.
+Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.2's ``make signoff`` at commit ``3755d8a`` (``runs/make_signoff.rst``), with this testbench.
 
 .. list-table::
    :header-rows: 1
@@ -226,15 +226,17 @@ Coverage, mutants and the gate-level runs below come from the release-1.1 runs o
    * - Check
      - Result
    * - coverage, top
-     - 99.7% of lines (648 of 650) and 97.6% of branches (285 of 292)
+     - 99.7% of lines (677 of 679) and 98.1% of branches (303 of 309)
    * - coverage, tile
      - 100% of lines (259 of 259) and of branches (111 of 111)
    * - mutants, top
-     - 29 of 30 caught over all modules, 19 of 20 in control logic
+     - 29 of 30 caught over all modules (two more proved equivalent, one of them in the parser's write check), 19 of 20 in control logic, with the survivors of release 1.1
    * - mutants, tile
      - 30 of 30 caught over all modules (one more proved equivalent, and two set aside because they change only a clock gate's test pin, which the functional runs hold at 0), 19 of 20 in control logic
    * - gatesim
      - every run passes on the synthesized and the final netlist of each level, from three random starts and from all ones
+
+The lines that no run reaches at the top are the parser's ``default`` branch of its state machine, which no reachable state takes. No mutant of the hold survived: the ones drawn in the parser (the trailer never taken, the last beat count, the flit kind) are caught by ``mixed``, and the one drawn in the write check was proved by sign-off to change no output.
 
 Each survivor of the previous revision got a directed case, except those that no input of the top can reach:
 
@@ -332,7 +334,7 @@ Decisions the specification leaves open
 Findings
 --------
 
-* An image whose last token flit writes nothing (a literal with no PE) commits 16 cycles after its last write when the memory pauses 20 cycles before the trailer and another tile is still draining words from earlier flits meanwhile. The last token beat waits for the trailer as specified, but it brings no write, so the writes end during the pause. ``directed`` prints the case, and about one random seed in six meets it (``+test=random +seed=4`` does). Such an image breaks the packing rule, so the interface specification does not promise 7 cycles for it, but the block's target (commit at every port at most 7 cycles after the last PE write is accepted) states no such condition. Either the target or the design needs a decision. The bench now times every committed image, and on release 1.1's RTL ``directed`` fails on this case with ``ERROR at 45661.153 ns, cycle 68457: image 16: pe_commit 16 cycles after its last write, limit 7``.
+* Closed in release 1.2. An image whose last token flit writes nothing (a literal with no PE) committed 16 cycles after its last write when the memory paused 20 cycles before the trailer and another tile was still draining words from earlier flits meanwhile. The last token beat waited for the trailer as specified, but it brought no write, so the writes ended during the pause. About one random seed in six met it (``+test=random +seed=4`` did). The interface specification promised 7 cycles only for images that keep the packing rule, while the block's target states no such condition, so the design changed: the parser holds the latest beat that writes (specification, Held beat). The bench now times every committed image. On release 1.1's RTL ``directed`` fails on this case with ``ERROR at 45661.153 ns, cycle 68457: image 16: pe_commit 16 cycles after its last write, limit 7``, and in release 1.2's ``make signoff`` at commit ``3755d8a`` sign-off's bench runs it, every other run and ``held`` with ``FIGURE commit_cycles 6``, and ``make bench-sim-random-4`` on the same RTL checks the limit on 65 images (28 of them ending in silent token beats) with ``FIGURE commit_cycles 6`` (``runs/held_beat.rst``, ``runs/make_signoff.rst``).
 
 Not covered
 -----------

@@ -1,8 +1,8 @@
 name,figure,value
 cfg_tile,bench_commit_cycles,6
 cfg_tile,bench_peak_complement_fraction,1
-cfg_tile,bench_peak_end_ns,4385
-cfg_tile,bench_peak_start_ns,763
+cfg_tile,bench_peak_end_ns,4387
+cfg_tile,bench_peak_start_ns,765
 cfg_tile,bench_peak_writes_per_port_cycle,0.9938
 cfg_tile,bench_reload_cycles,194
 cfg_tile,cell_area_um2,6068.82
@@ -19,20 +19,20 @@ cfg_tile,timed_endpoints,49076
 cfg_tile,wire_length_um,181639
 cfg_top,bench_commit_cycles,6
 cfg_top,bench_peak_complement_fraction,1
-cfg_top,bench_peak_end_ns,4385
-cfg_top,bench_peak_start_ns,763
+cfg_top,bench_peak_end_ns,4387
+cfg_top,bench_peak_start_ns,765
 cfg_top,bench_peak_writes_per_port_cycle,0.9938
 cfg_top,bench_reload_cycles,194
-cfg_top,cell_area_um2,4616.54
+cfg_top,cell_area_um2,5147.92
 cfg_top,core_area_um2,111201
 cfg_top,die_area_um2,112212
 cfg_top,excepted_endpoints,10
 cfg_top,exceptions,11
-cfg_top,hold_slack_ns,0.004102
+cfg_top,hold_slack_ns,0.006385
 cfg_top,max_delays_ns,1.8
 cfg_top,period_ns,0.666665
-cfg_top,power_mw,212.794
-cfg_top,setup_slack_ns,0.010259
-cfg_top,synth_cells,16358
-cfg_top,timed_endpoints,31232
-cfg_top,wire_length_um,419242
+cfg_top,power_mw,214.769
+cfg_top,setup_slack_ns,0.010958
+cfg_top,synth_cells,18978
+cfg_top,timed_endpoints,33292
+cfg_top,wire_length_um,445908
