@@ -5,7 +5,7 @@ The cluster's configuration loader is placed as one hard block, ``cfg_top``, whi
 It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
 Signal behaviour is specified in the interface note and is not repeated here.
 
-Layout figures in this note are from run top-26 with the tile of run tile-11, the layouts of release 1.2 at commit ``3755d8a``, rebuilt from a clean checkout. A figure that names run top-21 was not read again on run top-26.
+Layout figures in this note are from run top-26 with the tile of run tile-11, the layouts of release 1.2 at commit ``3755d8a``, rebuilt from a clean checkout. The clock pins' loads name run top-21 and were not read again on run top-26.
 The clock figures were measured on that routed top, as described under Clocks.
 
 Changes in release 1.2
@@ -17,7 +17,7 @@ Release 1.2 changes the top's parser so that every image that commits gets ``pe_
 * Images no longer need the last beat rule of release 1.1: the last token beat may write nothing. The packing rule remains a condition of the reload figure alone, counted over the tokens of the flits that write.
 * The reload of 4,096 references still takes 194 cycles from the first beat to the last write.
 * The scan bus has 270 chains, two more than release 1.1: ``scan_in[268]``, ``scan_in[269]``, ``scan_out[268]`` and ``scan_out[269]`` are new pins at the south end of the spine, and the top's 14 chains hold 362 or 363 flops (Test).
-* The spine's clock arrivals, the top's power and its drop moved a little, and the tables below give release 1.2's figures.
+* The clock, reset and test pins moved from the east end of the south pins to the west end (Pins), and the spine's clock arrivals, the top's power and its drop moved a little. The tables below give release 1.2's figures.
 
 Outline
 -------
@@ -77,11 +77,11 @@ A port that serves one tile pin alone sits on the die edge level with that pin a
    * - ``cm_*``, ``s_axi_*``, ``clk``, ``axi_clk``, ``scan_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 269
      - south
      - M5 and M7
-     - 705 pins placed by the pin placer within x = 88.52 to 136.70
+     - 705 pins from x = 88.524 to 136.620 um
 
 Within a group the edge pins stand one every 0.144 um (every third M4 track), and each is 0.084 x 0.024 um.
 The south pins are 0.024 x 0.084 um on M5 and 0.032 x 0.069 um on M7.
-In run top-21 the clock, reset and test pins lay among them at these places, which were not read again on run top-26:
+The clock, reset and test pins lie among them at these places (run top-26). The pin placer put them at the west end of the south pins, where release 1.1 had them at the east end (x = 112.5 to 136.2 um).
 
 .. list-table::
    :header-rows: 1
@@ -89,26 +89,26 @@ In run top-21 the clock, reset and test pins lay among them at these places, whi
    * - Port
      - x (um)
      - Layer
-   * - ``rst_n``
-     - 135.312
-     - M7
-   * - ``axi_rst_n``
-     - 135.440
-     - M7
-   * - ``test_mode``
-     - 135.564
-     - M5
    * - ``scan_clk``
-     - 135.756
+     - 88.592
+     - M7
+   * - ``rst_n``
+     - 88.716
      - M5
    * - ``axi_clk``
-     - 136.044
-     - M5
-   * - ``clk``
-     - 136.208
+     - 88.720
      - M7
+   * - ``clk``
+     - 88.812
+     - M5
+   * - ``test_mode``
+     - 88.848
+     - M7
+   * - ``axi_rst_n``
+     - 88.908
+     - M5
    * - ``scan_en``
-     - 112.524
+     - 101.196
      - M5
 
 Each PE port ``i`` (PE ``p`` of tile ``t``, ``i = 8t + p``) is a group of 75 contiguous pins, in this order from south to north: ``pe_write_valid[i]``, ``pe_write_ready[i]``, ``pe_write_slot[8i]`` to ``[8i+7]``, ``pe_write_data[64i]`` to ``[64i+63]`` and ``pe_commit[i]``.
@@ -130,7 +130,7 @@ The supply pins of ``cfg_top`` are the pieces of each net's M9 straps under its 
 No supply pin lies elsewhere, so the chip's bumps must land on these pieces.
 The tiles take their supply from the top's M7 straps on their M6 pins, and the grid of both levels is tabled in the power note (Power grid and bumps, Grid).
 
-The release-1.1 run (``make signoff`` at commit ``89a1f85``) gave 212.8 mW for the whole cluster at TT in the peak window of the workload, and a static drop of at most 1.00% at peak power, within the top's share of 1.9%.
+The release-1.2 run (``make signoff`` at commit ``3755d8a``) gave 214.8 mW for the whole cluster at TT in the peak window of the workload, and a static drop of at most 0.93% at peak power, within the top's share of 1.9%.
 The limit for both levels together is 3% per rail at 1.25 times peak power (Power grid and bumps, IR budget).
 
 Clocks
@@ -432,8 +432,8 @@ Capture is not a mode of sign-off's configuration. It is timed at SS and FF by t
 Open items
 ----------
 
-* Margins are thin. In sign-off the top meets setup by 10.3 ps and hold by 4.1 ps (``shift`` at FF), and the tile by 5.3 and 7.7 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
-* At FF the register domain's mean arrival is 20.8 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 8.6 ps after the core domain.
+* Margins are thin. In sign-off the top meets setup by 11.0 ps and hold by 6.4 ps (``shift`` at FF), and the tile by 5.3 and 7.7 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
+* At FF the register domain's mean arrival is 19.3 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 2.1 ps after the core domain.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
 * Three mutants survive the testbench, two at the top and one in the tile (Verification).
