@@ -1,8 +1,73 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``3755d8a``.
+``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step in 4,242 s (``runs/make_signoff.rst``).
+In the same clone and build, ``signoff run signoff/cfg_tile.toml --release`` and then ``signoff run signoff/cfg_top.toml --release`` ran whole, each into a folder of its own (``--out build/release/LEVEL``).
+The record check compared each with the ``runs/signoff.csv`` that the ``make signoff`` run had just renewed.
+The tile's layout is release 1.1's, DEF for DEF, and the top's is run top-26 (``runs/held_beat.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Not applicable
+     - Time
+   * - ``cfg_tile``
+     - SIGNOFF PASS
+     - 28
+     - frozen, macros, antenna, rebuilt, levels, faults
+     - 512 s
+   * - ``cfg_top``
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 2,768 s
+
+The last lines of each run:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 329 s
+   PASS  mutants      2 of 2 items passed, 402 s
+   PASS  power        3 of 3 items passed, 445 s
+   PASS  ir           2 of 2 items passed, 512 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cfg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   PASS  slack        36 of 36 items passed, 121 s
+   PASS  power        5 of 5 items passed, 247 s
+   PASS  lvs          7 of 7 items passed, 394 s
+   PASS  ir           2 of 2 items passed, 408 s
+   PASS  drc          3 of 3 items passed, 1012 s
+   PASS  sdc          22 of 22 items passed, 2768 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfg_top: 31 passed; not applicable: frozen, antenna, faults
+
+The top's run took longer than release 1.1's 842 s because of its constraint checks (``exceptions``, ``clocks``, ``constrained`` and ``sdc``), which time the paths of each port one query at a time.
+On the same machine, one such query from an input port took about 1.3 s on the top of release 1.2 and 0.17 s on that of release 1.1 (``find_timing_paths -from`` on one port, in a session set up as the check sets it up).
+The held beat's select puts the 512 bits of the skid buffer's head in the fan-in of every transmitter flop, which we take to be the cause, but it was not isolated.
+
+What the release runs left out or estimated, from their notes:
+
+* DRC ran on 36 of the tile's 117 windows of 10 um and on 230 of the top's 1,150, as the command does for a large die, and the markers of the rules that stock blocks break too (24,206 at the tile, 318,476 at the top) are not judged.
+* The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted, and the tiles were traced to their pins, not inside.
+* At the top, 82 of the 21,484 compare points of the equivalence check (the CRC's terms) rest on 20,000 random cycles rather than a proof.
+* Power comes from a run without cell delays, so glitch power is left out, and each tile counts at the 23.06 mW of its own run.
+* The tiles are timed at the top by their Liberty views, not flat. Flat timing is the project's own ``make flat-timing``, which passed in the ``make signoff`` run.
+* One set of RC rules serves every corner.
+* Two mutants were set aside at the tile without proof, since they change only a clock gate's test pin. Two mutants survive at the top (one of them in a tile's dispatch) and one at the tile, within the bars.
+
 Release 1.1
 ===========
 
 Release 1.1 is commit ``89a1f85``.
-``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step in 1,832 s (``runs/make_signoff.rst``).
+``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step in 1,832 s (``runs/make_signoff.rst`` as of commit ``ab86260``).
 In the same clone and build, ``signoff run signoff/cfg_tile.toml --release`` and then ``signoff run signoff/cfg_top.toml --release`` ran whole, each into a folder of its own (``--out build/release/LEVEL``), and both gave SIGNOFF PASS with nothing open.
 The record check passed at both levels against the ``runs/signoff.csv`` that the ``make signoff`` run had just renewed.
 
