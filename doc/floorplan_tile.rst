@@ -146,6 +146,17 @@ The setup slack in this table leaves out the paths from ``scan_en``, which the f
 
 The placer's target density is 0.68 against a placed utilization of about 61% (run tile-11).
 
+Spare cells
+-----------
+
+The tile carries 32 spare groups (Specification, Spare cells) in eight rows and four columns.
+Each row is centred on one PE port slot (13.4 um), and the columns stand at one, three, five and seven eighths of the core's width (about 10, 30, 50 and 69 um from the west edge of the core).
+The west column lies among the port blocks, so each port's arbiter, queue and output registers have a group of their own. The east column lies by ingress and dispatch, and the two middle columns among the lanes and their dictionaries.
+With 19.8 um between columns and 13.4 um between rows, no point of the core is more than about 17 um from a group's centre, inside the specification's 30 um.
+
+The ``spares`` stage (``flow/cfg_tile/spares.tcl``) runs on the legal placement. It finds the port slots from the PE pins, as the placement guides do, puts each group's cells side by side at its place, and lets the legalizer make room. The cells are then fixed and marked as not to be touched, with their tie nets.
+The groups take 67 um2 (576 cells), which raises the final utilization by about 0.7 points.
+
 Scan
 ----
 

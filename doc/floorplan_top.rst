@@ -168,6 +168,17 @@ Last, on every path that still lacks 20 ps of setup, the hold buffers go to thei
 A swap is also undone where it takes the design's worst hold below where it stood before the swaps, or below 4 ps if it stood higher. A hold buffer can serve several endpoints, and swaps checked at their own endpoint alone took the top's hold from 2.3 to 1.0 ps (run top-22).
 In run top-26 the swap for setup took 131 buffers to LVT and left setup at 4.7 ps and hold at 3.9 ps in the flow.
 
+Spare cells
+-----------
+
+The top's logic lies only in the spine and the edge strips, so its spare groups (Specification, Spare cells) stand there too.
+
+* Spine. Two columns, a quarter and three quarters of the way across the spine (about 12 um from each side), with a group every 16 um in the south band, where the skid buffer, parser, CRC, transmitters and register block change most often, and every 32 um above it, along the stations and the commit controller. That gives 20 groups in the band and 22 above it, and no point of the spine is more than about 20 um from a group in the band and 28 um above it.
+* Edge strips. The strips hold only port buffers, so each has small groups (inverters, a buffer, a NAND and a NOR gate) every 48 um, 11 a strip. Within a strip 2.3 um wide, no point is more than about 25 um from a group.
+
+The ``spares`` stage (``flow/cfg_top/spares.tcl``) finds the spine between the tile stacks and the strips by query, as the placement does. Strip groups join the strips' exclusive region, so the legalizer keeps them in the strip.
+The stage also places the unused tie of each revision bit beside the used one, so the bit can be moved from one tie to the other with a short wire on M1 or M2.
+
 Scan
 ----
 

@@ -377,7 +377,7 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
    * - ``0x000``
      - ``ID``
      - RO
-     - ``32'h4346_4701``
+     - [31:8] ``24'h434647``. [7:0] metal revision, ``8'h01``, set by the metal layers alone (Specification, Spare cells).
    * - ``0x004``
      - ``STATUS``
      - RO

@@ -207,6 +207,68 @@ In ``shift`` (``test_mode`` 1, ``scan_en`` 1), ``scan_clk`` reaches both domains
 Capture (``test_mode`` 1, ``scan_en`` 0) runs the functional paths between the core and register domains with ``scan_clk`` on both sides of the two muxes.
 The scan flop's setup and hold checks on its data input do not depend on ``scan_en`` in the kit's timing views, so ``shift`` already times these paths on ``scan_clk``. The flat timing script still has a capture case of its own, with setup and hold at both corners, and its misses are fixed in the layout.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change of function can be made on metal alone once the base layers are frozen.
+The spares stand in groups. A group holds what a typical change of control logic needs, in about 7.7 um of row (2.09 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Threshold
+     - Use
+   * - ``INVx2``
+     - 4
+     - LVT
+     - inversion, and an inverter pair where a path needs delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - LVT
+     - enables, qualifiers, set and clear terms
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - LVT
+     - a term of a next-state equation, and a two-input multiplexer from ``AOI22x1`` with one inverter
+   * - ``XOR2x2``
+     - 1
+     - LVT
+     - a compare or parity bit, and a polarity that must follow a signal
+   * - ``BUFx6f``
+     - 1
+     - LVT
+     - a new net across a few hundred um (300 um of M4, about 57 fF, in 55 ps at SS)
+   * - ``DFFHQNx1``
+     - 2
+     - RVT
+     - a new state bit or a pipeline stage
+   * - ``TIELOx1``
+     - 2
+     - RVT
+     - tie the inputs, one for the ten simple gates (14 pins) and one for the rest (19 pins)
+
+The gates are LVT because a change usually lands on a path that must still meet 1.5 GHz, and LVT is the flavour of most of the design's logic. The flops are RVT like every flop of the design.
+The edge strips at the top hold port buffers only, so their groups are small: two ``INVx2``, one ``NAND2x1``, one ``NOR2x1``, one ``BUFx6f`` and one ``TIELOx1`` (1.8 um of row, 0.48 um2).
+
+* Spacing. A change through a spare at a distance d adds up to 2d of wire to the changed net.
+  On M2 to M4 that is about 0.18 fF/um, so at 30 um it adds about 11 fF, which costs an LVT ``INVx2`` about 28 ps at SS and the wire about 3 ps more, 5% of the period.
+  We take that as the most a change may spend on wire, so every logic cell of a level has a group within 30 um (Manhattan, from the cell's centre to the group's centre).
+* Groups. The tile has 32 groups in eight rows and four columns. Each row sits at the centre of one PE port slot, so each port's arbiter, queue and output registers have a group of their own in the west column, and the east column lies by ingress and dispatch. The farthest point is about 17 um from a group.
+  The top has 42 groups in two columns along the spine, every 16 um in the south band (skid buffer, parser, CRC, transmitters, register block) and every 32 um above it (stations, commit controller), and 22 small groups in the edge strips, every 48 um. The farthest point is about 28 um from a group.
+  The floorplan notes give the places (Tile floorplan and Top floorplan, Spare cells).
+* Ties. Every input of a spare is tied low through its group's tie cells, and every output is left open. A spare therefore never switches and costs leakage alone.
+* Flops. A spare flop's clock pin is tied low as well. It is not a sink of the tree, so it adds no clock power and no load to a leaf net, and it is on no scan chain, because an unclocked flop on a chain would stop the shift. An ECO that uses one joins its clock pin to the nearest leaf net of its domain, and the flop then stays off the chains and is listed as unscanned.
+* Flow. The spares are placed in a stage of their own (``spares``) after placement and before the clock tree. The stage finds the core, the port slots and the spine by query, puts each group at its place, legalizes it and then fixes the cells and marks them and their tie nets as not to be touched.
+  Repair, the clock tree and the ECO stages therefore never move, resize, buffer or remove a spare, and a rebuild gives the same names and places (``spare_gNN_CELLk``), by which an ECO addresses them.
+  Checks that count logic (scan flops, the spacing itself) leave the spares out. Utilization and power count them.
+* Cost. The tile's groups take 67 um2, 1.1% of its 6,069 um2 of cells, and raise its final utilization from 64.7% to about 65.4%, inside the floorplan check's band of 62% to 66%. The top's take about 98 um2, 1.9% of its own 5,150 um2. Their leakage at TT is in the power note.
+
+Metal revision. ``ID[7:0]`` is the metal revision (``0x01``). Each bit comes from a wrapper (``cfg_revision``) that holds a ``TIEHIx1`` and a ``TIELOx1`` side by side, with the bit wired to one of them, so a change of metal alone can set either value.
+The read logic used to fold the ``ID`` value into its gates, so no metal change could set it.
+Synthesis keeps the wrapper's cells, and the spare stage places each bit's unused tie beside the used one and fixes both.
+
 RTL freeze
 ----------
 
