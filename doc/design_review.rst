@@ -210,6 +210,83 @@ No serious fault was found. Each row is a finding with its case and the fix take
 
 The reviewer also asked for a proof that the parser's write check equals the tile's own flit checks, since a beat misjudged either way brings the late commit back. ``make prove-beat-writes`` proves it for every flit value.
 
+Spare cell review
+-----------------
+
+Before the RTL and flow change for release 1.3, one reviewer read the changed plan (specification, Spare cells, the floorplan notes' Spare cells and the interface's ``ID`` row) against the requirements, the flow scripts and the sign-off command's own help.
+The reviewer also ran small timing and equivalence sessions on a few tied cells and on a buffer driving long wires, and checked the plan's widths, areas and distances from the kit's LEF and Liberty files.
+Each row is a finding with its case and the fix taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A spare flop with its clock pin tied low is listed as an unclocked register pin by the timer's setup check. The flat timing script fails its ``clocks`` item on any such pin, and it runs in CI and in ``make signoff``, so 64 flops a tile and 84 at the top would fail the first landing.
+     - serious
+     - The spare flops are clocked (row 2).
+     - ``make flat-timing``, item ``clocks``.
+   * - 2
+     - A plain spare flop joined into logic by an ECO is a flop on no chain, against full scan. Most of the tile's flops sit behind per-entry clock gates, so "the nearest leaf net" would often be a gated one, and a sink added to a routed leaf by metal moves skew and clock transition with no new tree.
+     - moderate
+     - The spare flops are scan flops (``SDFHx1``, RVT), created after the first placement so that the chains take them, clocked from the ungated clock of their domain, with ``SE`` on ``scan_en`` and ``D`` tied low. The tree builder takes them as sinks. An ECO then rewires only ``D`` and reads ``QN``.
+     - The floorplan check's ``scan`` items, ``make scan-shift``.
+   * - 3
+     - A later change of the revision on metal reads a new ``ID``, while the testbench expects ``32'h4346_4701`` and the RTL check compares against the RTL.
+     - moderate
+     - The specification says that a change of the revision is an ECO with a patch of ``cfg_revision``'s assignment in ``eco/``, and that the testbench's expected ``ID`` must follow it. The testbench is held fixed in release 1.3, so this stays open for that ECO.
+     - None in this release. Listed in the README.
+   * - 4
+     - The buffer's reach was stated as 300 um of M4 in 55 ps. With the platform's M4 resistance the wire adds 136 ps at SS and the far pin sees a 435 ps transition, over the pins' 320 ps limit.
+     - moderate
+     - The reach is about 150 um on M4 (86 ps, 127 ps transition at SS). A longer new net takes buffers from groups along its way, or M6.
+     - None needed.
+   * - 5
+     - The spacing's wire term was 3 ps, but 60 um of wire adds 8 to 19 ps by Elmore's estimate on M4 to M2, so 30 um costs 36 to 47 ps, 5.5 to 7% of the period. Distances were also taken to a group's centre, while a group is several micrometres across.
+     - minor
+     - Every logic cell is held within 25 um of a group's centre, so within about 27 um of any of its cells. The sum is given in full.
+     - The spare figures of the floorplan check.
+   * - 6
+     - Rows of groups at the port slots' centres leave the tile's south corners, by the scan pins, about 28 um from a group.
+     - minor
+     - The eight rows are spread evenly over the core's height, which brings the farthest point to about 17 um.
+     - The spare figures of the floorplan check.
+   * - 7
+     - The top's counts and pitches did not fit the lengths of the spine and strips, so the north end of the spine and the south end of a strip came out 31 to 41 um from a group.
+     - minor
+     - Each run of groups divides its length evenly, with the end groups half a pitch from the ends, and the count follows from the largest pitch that keeps 25 um.
+     - The spare figures of the floorplan check.
+   * - 8
+     - The groups had no high tie, so an input forced to 1 would use up a spare inverter.
+     - minor
+     - Each group has one ``TIEHIx1``.
+     - None needed.
+   * - 9
+     - The tie loads were given as 14 and 19 pins, and the repair splits a tie net unless it is kept.
+     - minor
+     - The inputs are shared evenly over the two low ties, and the tie nets are kept from repair.
+     - None needed.
+   * - 10
+     - The revision ties were kept from repair only from the spare step on, and the placement's repair moves or clones ties that it finds loaded.
+     - minor
+     - The revision ties are kept from repair from the floorplan on.
+     - The layout's spare list names all sixteen.
+   * - 11
+     - The tile's utilization has about 0.5 points left to the band's 66% with the spares, about what one rebuild moved it before.
+     - minor
+     - The headroom is stated, with three columns of groups in place of four as the fallback (17 um2 less, and about 21 um to the farthest point).
+     - The floorplan check's ``utilization``.
+   * - 12
+     - The plan said that LVT is the flavour of most logic (the routed tile is about 93% RVT), referred to a power table that did not exist, gave no reason for the spares, and the RTL change had no row below.
+     - minor
+     - Corrected. The power note gives the spares' leakage, and the change stands below.
+     - None needed.
+
 Changes after the freeze
 ------------------------
 

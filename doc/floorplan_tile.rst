@@ -149,13 +149,14 @@ The placer's target density is 0.68 against a placed utilization of about 61% (r
 Spare cells
 -----------
 
-The tile carries 32 spare groups (Specification, Spare cells) in eight rows and four columns.
-Each row is centred on one PE port slot (13.4 um), and the columns stand at one, three, five and seven eighths of the core's width (about 10, 30, 50 and 69 um from the west edge of the core).
-The west column lies among the port blocks, so each port's arbiter, queue and output registers have a group of their own. The east column lies by ingress and dispatch, and the two middle columns among the lanes and their dictionaries.
-With 19.8 um between columns and 13.4 um between rows, no point of the core is more than about 17 um from a group's centre, inside the specification's 30 um.
+The tile carries 32 spare groups (Specification, Spare cells) in four columns and eight rows, spread evenly over the core.
+The columns stand at one, three, five and seven eighths of the core's width (about 10, 30, 49 and 69 um from its west edge), and the rows 15 um apart, about one for each PE port slot.
+The west column lies among the port blocks, so each port's arbiter, queue and output registers have a group beside them. The east column lies by ingress and dispatch, and the two middle columns among the lanes and their dictionaries.
+With 19.8 um between columns and 15.0 um between rows, no point of the core is more than about 17 um from a group's centre, inside the specification's 25 um.
 
-The ``spares`` stage (``flow/cfg_tile/spares.tcl``) runs on the legal placement. It finds the port slots from the PE pins, as the placement guides do, puts each group's cells side by side at its place, and lets the legalizer make room. The cells are then fixed and marked as not to be touched, with their tie nets.
-The groups take 67 um2 (576 cells), which raises the final utilization by about 0.7 points.
+The ``spares`` stage (``flow/cfg_tile/spares.tcl``) runs on the legal placement. It puts each group's cells side by side in two rows at its place, clocks the two flops from ``clk`` and links each into the chain behind the nearest scan flop. The legalizer then fits the groups in, moving no cell more than about 1.5 um, and the groups are fixed for every later stage.
+The groups take 73 um2 (608 cells), which raises the final utilization by about 0.5 points, and the chains grow to 373 or 374 flops.
+Put in before the timing-driven placement instead, as obstacles that it had to place around, the groups moved the worst setup after placement by 10 to 20 ps from one trial to the next at the top (runs top-29 to top-31), so both levels place them into the finished placement.
 
 Scan
 ----

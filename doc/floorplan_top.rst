@@ -173,11 +173,13 @@ Spare cells
 
 The top's logic lies only in the spine and the edge strips, so its spare groups (Specification, Spare cells) stand there too.
 
-* Spine. Two columns, a quarter and three quarters of the way across the spine (about 12 um from each side), with a group every 16 um in the south band, where the skid buffer, parser, CRC, transmitters and register block change most often, and every 32 um above it, along the stations and the commit controller. That gives 20 groups in the band and 22 above it, and no point of the spine is more than about 20 um from a group in the band and 28 um above it.
-* Edge strips. The strips hold only port buffers, so each has small groups (inverters, a buffer, a NAND and a NOR gate) every 48 um, 11 a strip. Within a strip 2.3 um wide, no point is more than about 25 um from a group.
+* Spine. Two columns, a quarter and three quarters of the way across the spine (12 um from each side). Through the south band, where the skid buffer, parser, CRC, transmitters and register block lie and change most often, the rows are 16 um apart. Above it, along the stations and the commit controller, the rest of the spine is divided into rows at most 24 um apart. That gives 10 rows in the band and 14 above it, 48 groups in all, and no point of the spine is more than about 24 um from a group's centre.
+* Edge strips. The strips hold only port buffers, so each has 11 small groups (inverters, a buffer, a NAND and a NOR gate, ties), about 45 um apart. Within a strip 2.3 um wide, no point is more than about 24 um from a group.
 
-The ``spares`` stage (``flow/cfg_top/spares.tcl``) finds the spine between the tile stacks and the strips by query, as the placement does. Strip groups join the strips' exclusive region, so the legalizer keeps them in the strip.
-The stage also places the unused tie of each revision bit beside the used one, so the bit can be moved from one tie to the other with a short wire on M1 or M2.
+The ``spares`` stage (``flow/cfg_top/spares.tcl``) runs on the legal placement and finds the spine between the tile stacks and the strips by query, as the placement does. Strip groups join the strips' exclusive region, so the legalizer keeps them in the strip.
+The spine's flops take the core clock after its test mux. The groups within 25 um of the register block's flops (six) give their second flop the register clock instead.
+The tree builder does not see the spare flops. Once the tree is built, each joins the leaf net of the nearest register of its own clock (at most about 50 um away), because as sinks of the tree, scattered in pairs along the spine, they cost the worst setup after the tree another 14 ps (runs top-31 and top-32).
+The stage also places the open tie of each revision bit beside the used one, so the bit can be moved from one tie to the other with a short wire on M1 or M2. All sixteen revision ties are kept from repair from the floorplan on.
 
 Scan
 ----

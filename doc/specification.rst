@@ -210,8 +210,10 @@ The scan flop's setup and hold checks on its data input do not depend on ``scan_
 Spare cells
 -----------
 
-Both levels carry spare cells, so that a change of function can be made on metal alone once the base layers are frozen.
-The spares stand in groups. A group holds what a typical change of control logic needs, in about 7.7 um of row (2.09 um2):
+A block handed to chip integration must take a change of function after its base layers are frozen, on metal alone.
+Both levels therefore carry spare cells, and the revision byte of the ``ID`` register can be set on metal.
+
+The spares stand in groups. A group holds what a typical change of control logic needs, in 8.4 um of row (2.27 um2):
 
 .. list-table::
    :header-rows: 1
@@ -239,35 +241,37 @@ The spares stand in groups. A group holds what a typical change of control logic
    * - ``BUFx6f``
      - 1
      - LVT
-     - a new net across a few hundred um (300 um of M4, about 57 fF, in 55 ps at SS)
-   * - ``DFFHQNx1``
+     - a new net of up to about 150 um on M4 (86 ps with a 127 ps transition at SS)
+   * - ``SDFHx1``
      - 2
      - RVT
      - a new state bit or a pipeline stage
-   * - ``TIELOx1``
-     - 2
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 2, 1
      - RVT
-     - tie the inputs, one for the ten simple gates (14 pins) and one for the rest (19 pins)
+     - the low ties hold the inputs, 15 or 16 pins each, and the high tie serves a change that needs a 1
 
-The gates are LVT because a change usually lands on a path that must still meet 1.5 GHz, and LVT is the flavour of most of the design's logic. The flops are RVT like every flop of the design.
-The edge strips at the top hold port buffers only, so their groups are small: two ``INVx2``, one ``NAND2x1``, one ``NOR2x1``, one ``BUFx6f`` and one ``TIELOx1`` (1.8 um of row, 0.48 um2).
+The gates are LVT so that a change on a path that must still meet 1.5 GHz is as fast as the kit allows, and their leakage is small beside the block's (power note, Spare cells). The flops are RVT like every flop of the design.
+The edge strips at the top hold port buffers only, so their groups are small: two ``INVx2``, one ``NAND2x1``, one ``NOR2x1``, one ``BUFx6f``, one ``TIELOx1`` and one ``TIEHIx1`` (1.9 um of row, 0.52 um2).
 
-* Spacing. A change through a spare at a distance d adds up to 2d of wire to the changed net.
-  On M2 to M4 that is about 0.18 fF/um, so at 30 um it adds about 11 fF, which costs an LVT ``INVx2`` about 28 ps at SS and the wire about 3 ps more, 5% of the period.
-  We take that as the most a change may spend on wire, so every logic cell of a level has a group within 30 um (Manhattan, from the cell's centre to the group's centre).
-* Groups. The tile has 32 groups in eight rows and four columns. Each row sits at the centre of one PE port slot, so each port's arbiter, queue and output registers have a group of their own in the west column, and the east column lies by ingress and dispatch. The farthest point is about 17 um from a group.
-  The top has 42 groups in two columns along the spine, every 16 um in the south band (skid buffer, parser, CRC, transmitters, register block) and every 32 um above it (stations, commit controller), and 22 small groups in the edge strips, every 48 um. The farthest point is about 28 um from a group.
+* Spacing. A change through a spare at a distance d adds up to 2d of wire to the changed net, at about 0.18 fF/um on M2 to M4.
+  With d at 27 um, the 54 um add about 10 fF, which cost an LVT ``INVx2`` about 25 ps at SS, and the wire's own delay adds 6 to 14 ps (Elmore, M4 to M2), together 31 to 39 ps or 5 to 6% of the period.
+  We take that as the most a change may spend on wire. Every logic cell of a level is therefore within 25 um of a group's centre (Manhattan, from the cell's centre), so within about 27 um of any cell of the group.
+* Groups. The tile has 32 groups in four columns and eight rows, spread evenly over the core. The west column lies among the eight port blocks, so each port's arbiter, queue and output registers have a group beside them, and the east column lies by ingress and dispatch. The farthest point of the core is about 17 um from a group.
+  The top has groups in two columns along the spine, every 16 um through the south band (skid buffer, parser, CRC, transmitters, register block) and at most every 24 um above it (stations, commit controller), and small groups at most every 46 um along each edge strip. Each run divides its length evenly, with its end groups half a pitch from its ends. The farthest point is about 24 um from a group.
   The floorplan notes give the places (Tile floorplan and Top floorplan, Spare cells).
-* Ties. Every input of a spare is tied low through its group's tie cells, and every output is left open. A spare therefore never switches and costs leakage alone.
-* Flops. A spare flop's clock pin is tied low as well. It is not a sink of the tree, so it adds no clock power and no load to a leaf net, and it is on no scan chain, because an unclocked flop on a chain would stop the shift. An ECO that uses one joins its clock pin to the nearest leaf net of its domain, and the flop then stays off the chains and is listed as unscanned.
-* Flow. The spares are placed in a stage of their own (``spares``) after placement and before the clock tree. The stage finds the core, the port slots and the spine by query, puts each group at its place, legalizes it and then fixes the cells and marks them and their tie nets as not to be touched.
-  Repair, the clock tree and the ECO stages therefore never move, resize, buffer or remove a spare, and a rebuild gives the same names and places (``spare_gNN_CELLk``), by which an ECO addresses them.
-  Checks that count logic (scan flops, the spacing itself) leave the spares out. Utilization and power count them.
-* Cost. The tile's groups take 67 um2, 1.1% of its 6,069 um2 of cells, and raise its final utilization from 64.7% to about 65.4%, inside the floorplan check's band of 62% to 66%. The top's take about 98 um2, 1.9% of its own 5,150 um2. Their leakage at TT is in the power note.
+* Ties. Every input of a spare gate is tied low through its group's low ties, and every output is left open. A spare gate therefore never switches and costs leakage alone.
+* Flops. The spare flops are scan flops on the chains, with ``D`` tied low. Each is clocked from the ungated clock of its domain and shifts like every other flop, so a used spare flop needs only ``D`` rewired and ``QN`` read, and it stays on its chain.
+  In the tile they take ``clk`` and are sinks of the tree. At the top they take the core clock after its test mux, or, in the groups by the register block, one of the two takes the register clock, and each joins the nearest leaf net of its clock once the tree is built.
+* Flow. The spares are placed by a stage of their own, ``spares``, between placement and the clock tree (``flow/cfg_tile/spares.tcl``, ``flow/cfg_top/spares.tcl``). It finds the core, the spine and the strips by query, puts each group at its place, links each spare flop into the chain behind the nearest scan flop, with that flop's scan enable, and lets the legalizer fit the groups into the placed design. The spares are then fixed, and the gates, ties and tie nets are kept from repair. The flops are kept from repair once the tree is built, since the tree builder must be free to connect them.
+  Repair, the clock tree and the ECO stages therefore never move, resize, buffer or remove a spare, and a rebuild gives the same names and places (``spare_gNN_CELL_k``), by which an ECO addresses them.
+  The floorplan check's spacing figure leaves the spares out of the logic cells it measures. Utilization, scan, power and the cell counts of the sign-off reports include them.
+* Cost. The tile's groups take 73 um2 (608 cells), 1.2% of its cells, and raise its final utilization from 64.7% to about 65.6%, inside the floorplan check's band of 62% to 66% with about 0.4 points left. Should a rebuild leave the band, the tile drops to three columns (about 21 um to the farthest point), which saves 18 um2. The top's groups take about 125 um2, 2.4% of its own cells.
 
 Metal revision. ``ID[7:0]`` is the metal revision (``0x01``). Each bit comes from a wrapper (``cfg_revision``) that holds a ``TIEHIx1`` and a ``TIELOx1`` side by side, with the bit wired to one of them, so a change of metal alone can set either value.
 The read logic used to fold the ``ID`` value into its gates, so no metal change could set it.
-Synthesis keeps the wrapper's cells, and the spare stage places each bit's unused tie beside the used one and fixes both.
+Synthesis keeps the wrapper's cells, the layout keeps them from repair from the floorplan on, and the spare stage places each bit's open tie beside the used one and fixes both.
+A change of the revision is an ECO like any other: the layout's wires move, and a patch of ``cfg_revision``'s assignment in ``eco/`` keeps the RTL equal to the netlist. The testbench's expected ``ID`` must follow that patch.
 
 RTL freeze
 ----------
