@@ -308,6 +308,6 @@ Each change to the RTL after its freeze (specification, RTL freeze), with the re
    * - ``4e80bee``
      - The testbench's case in the verification note (Findings) and ``+test=random +seed=4``: an image whose last token flit writes nothing committed 16 cycles after its last write when the memory paused 20 cycles before the trailer. With every committed image checked, release 1.1's RTL fails ``directed``, ``held`` and ``random`` seeds 1 to 4 on the 7-cycle limit. Held beat review.
      - The parser holds the latest token beat that writes until the next one or the trailer (specification, Held beat), and the top's own scan chains go from 12 to 14.
-   * - (this change)
+   * - ``310d3c8``
      - The read logic folds the ``ID`` value into its gates, so no change of metal alone can set the revision (specification, Spare cells).
      - ``ID[7:0]`` comes from a wrapper, ``cfg_revision``, of one high and one low tie cell for each bit, with the bit wired to one of them. The value stays ``0x4346_4701``.
