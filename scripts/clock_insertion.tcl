@@ -258,6 +258,23 @@ if {[llength $pin_times] && [dict exists $rows $tile_clock]} {
 }
 say "  tiles with a cell ahead of clk: [expr {[llength $delayed] ? [join $delayed {, }] : "none"}]"
 
+# CLOCK PIN LOADS
+# What each clock port drives at this corner: the pins' capacitance range and the extracted wire
+foreach port [lsort [lmap pin [get_ports -quiet {clk axi_clk scan_clk}] { get_full_name $pin }]] {
+  set net [get_nets -of_objects [get_ports $port]]
+  with_output_to_variable listing { report_net -digits 2 $net }
+  if {![regexp {Pin capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $listing -> pin_low pin_high] ||
+      ![regexp {Wire capacitance:\s*([0-9.]+)} $listing -> wire]} {
+    fail loads "no capacitance for $port in report_net"
+    continue
+  }
+  if {$pin_high eq ""} { set pin_high $pin_low }
+  set cells [lsort -unique [lmap pin [get_pins -of_objects $net -filter "direction == input"] {
+    get_property [get_cells -of_objects $pin] ref_name
+  }]]
+  say [format "  load at %-8s pins %.2f to %.2f fF, wire %.2f fF, cells %s" $port $pin_low $pin_high $wire [join $cells {, }]]
+}
+
 # FIGURES
 set file [open [file join $out figures.tsv] w]
 foreach clock $clocks {
