@@ -1,6 +1,6 @@
 set block_name $::env(CHECK_BLOCK)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
-set groups [expr {[info exists ::env(CHECK_GROUPS)] && $::env(CHECK_GROUPS) ne "" ? $::env(CHECK_GROUPS) : {utilization keepouts pins orientation scan layers}}]
+set groups [expr {[info exists ::env(CHECK_GROUPS)] && $::env(CHECK_GROUPS) ne "" ? $::env(CHECK_GROUPS) : {utilization keepouts pins orientation scan layers spares}}]
 
 # TARGETS
 set final_utilization 64.0
@@ -12,6 +12,10 @@ set tile_cell cfg_tile
 set stack_rows 4
 array set max_signal_layer {cfg_tile M6 cfg_top M7}
 array set supply_layers {cfg_tile {M6} cfg_top {M7 M8 M9}}
+set spare_spacing 25.0                          ;# um, Manhattan from a logic cell's centre to a group's centre
+set spare_share {0.5 3.0}                       ;# % of the level's own cells
+set revision_bits 8
+set revision_gap 1.0                            ;# um between a bit's two ties
 
 # RESULTS
 set passed 0
@@ -41,6 +45,7 @@ proc um {value} { expr {double($value) / $::units} }
 
 proc is_flop {master} { regexp {^(S?DF|DHL|DLL|ASYNC_DFF)} [$master getName] }
 proc is_fill {master} { regexp {^(FILLER|DECAP)} [$master getName] }
+proc is_physical {master} { regexp {^(FILLER|DECAP|TAPCELL)} [$master getName] }
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -331,14 +336,14 @@ if {"scan" in $groups} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} continue
-    set stage 0
+    set synchronizer 0
     foreach pattern $keep {
-      if {[string match $pattern [$inst getName]]} { set stage 1 }
+      if {[string match $pattern [$inst getName]]} { set synchronizer 1 }
     }
     if {[string match SDF* [$master getName]]} {
       incr scan_count
-      if {$stage} { lappend scanned_stages [$inst getName] }
-    } elseif {!$stage} {
+      if {$synchronizer} { lappend scanned_stages [$inst getName] }
+    } elseif {!$synchronizer} {
       lappend plain [$inst getName]
     }
   }
@@ -487,6 +492,199 @@ if {"layers" in $groups} {
     "supply straps on [lsort [dict keys $supply]], wanted on $own and none above"
   if {$block_name eq "cfg_top" && [info exists ::block::power_layers]} {
     item layers/power_settings [expr {$::block::power_layers eq $own}] "power layers $::block::power_layers in the settings"
+  }
+}
+
+# SPARES
+# The spares stage follows placement, so a placed layout has no spares yet. The spacing counts logic cells alone, the
+# share every cell of the level's own, spares included.
+if {"spares" in $groups && $stage ne "final"} {
+  puts "INFO spares: none at the $stage stage, since the spares stage follows placement; the final layout is checked"
+} elseif {"spares" in $groups} {
+  set spare_groups {}
+  set logic {}
+  set cell_area 0.0
+  set spare_area 0.0
+  set spare_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical $master]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_g* [$inst getName]]} {
+      dict lappend spare_groups [lindex [split [$inst getName] _] 1] $inst
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    } else {
+      lappend logic $inst
+    }
+  }
+
+  # Group centres; at the top, groups outside the tile stacks stand in the edge strips
+  set west_outer [$die xMin]
+  set east_outer [$die xMax]
+  if {[dict size $tiles]} {
+    set west_outer [tcl::mathfunc::min {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMin }]]
+    set east_outer [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMax }]]
+  }
+  set centres {}
+  set strip_groups {}
+  dict for {group members} $spare_groups {
+    set boxes [lmap inst $members { $inst getBBox }]
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2.0}]
+    dict set centres $group [list $x $y]
+    if {$x < $west_outer || $x > $east_outer} { lappend strip_groups $group }
+  }
+
+  set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+  set spine_groups [expr {[dict size $spare_groups] - [llength $strip_groups]}]
+  set where [expr {[llength $strip_groups] ? " ($spine_groups in the spine, [llength $strip_groups] in the edge strips)" : ""}]
+  item spares/groups [expr {[dict size $spare_groups] > 0}] \
+    [format "%d groups%s of %d cells, %.1f um2, %.2f%% of the level's %.1f um2 of cells" \
+    [dict size $spare_groups] $where $spare_count $spare_area $share $cell_area]
+
+  # Distance from each logic cell to the nearest group, in database units
+  proc nearest_group {x y centres} {
+    set best ""
+    set best_distance 0
+    dict for {group centre} $centres {
+      lassign $centre group_x group_y
+      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    list $best_distance $best
+  }
+
+  set worst {}
+  set worst_distance -1
+  if {[dict size $centres]} {
+    foreach inst $logic {
+      set box [$inst getBBox]
+      lassign [nearest_group [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $centres] distance group
+      if {$distance > $worst_distance} {
+        set worst_distance $distance
+        set worst [list $inst $group]
+      }
+    }
+  }
+  if {[llength $worst]} {
+    lassign $worst inst group
+    set box [$inst getBBox]
+    item spares/distance [expr {[um $worst_distance] <= $spare_spacing}] [format \
+      "%d logic cells, the farthest %s (%s) placed at (%.3f, %.3f) %.2f um from the centre of group %s, at most %.0f um" \
+      [llength $logic] [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]] \
+      [um $worst_distance] $group $spare_spacing]
+  } else {
+    item spares/distance 0 "[llength $logic] logic cells and [dict size $centres] groups"
+  }
+
+  lassign $spare_share share_low share_high
+  item spares/share [expr {$share >= $share_low && $share <= $share_high}] \
+    [format "%.2f%% of the level's cells, within %.1f%% to %.1f%%" $share $share_low $share_high]
+
+  # Contents, places, ties and clocks of each group
+  proc tied_low {iterm group} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set drivers [lmap other [$net getITerms] { if {![$other isOutputSignal]} continue; $other getInst }]
+    set driver [lindex $drivers 0]
+    expr {[llength $drivers] == 1 && [string match spare_${group}_TIELO* [$driver getName]]
+      && [string match TIELO* [[$driver getMaster] getName]]}
+  }
+
+  set problems {}
+  dict for {group members} $spare_groups {
+    set contents [expr {$group in $strip_groups ? "::block::spare_strip_contents" : "::flow::spare_contents"}]
+    if {![info exists $contents]} {
+      lappend problems "no $contents, since no level setup was read"
+      break
+    }
+    set want [set $contents]
+    set have {}
+    foreach inst $members {
+      dict incr have [[$inst getMaster] getName]
+    }
+    foreach master [lsort -unique [concat [dict keys $want] [dict keys $have]]] {
+      set wanted [expr {[dict exists $want $master] ? [dict get $want $master] : 0}]
+      set held [expr {[dict exists $have $master] ? [dict get $have $master] : 0}]
+      if {$held != $wanted} { lappend problems "$group holds $held of $wanted $master" }
+    }
+    foreach inst $members {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {![regexp {^spare_g\d\d_([^_]+)_\d+$} $name -> cell] || $cell ne [lindex [split [$master getName] _] 0]} {
+        lappend problems "$name named against its cell [$master getName]"
+      }
+      if {![$inst isFixed]} {
+        lappend problems "$name [$inst getPlacementStatus]"
+      }
+      if {[is_flop $master]} {
+        set inputs [list [$inst findITerm D]]
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} { lappend problems "$name has no clock" }
+      } else {
+        set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+      }
+      foreach iterm $inputs {
+        if {![tied_low $iterm $group]} { lappend problems "$name/[[$iterm getMTerm] getName] off the low ties of $group" }
+      }
+    }
+  }
+  item spares/intact [expr {[dict size $spare_groups] && ![llength $problems]}] \
+    "[dict size $spare_groups] groups checked for contents, fixed places, low ties and clocks, [llength $problems] faults [lrange $problems 0 2]"
+
+  # Revision ties at the top: each bit's used tie drives the ID read logic, and its open twin lies beside it
+  if {$block_name eq "cfg_top"} {
+    proc tie_loads {inst} {
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+      return $loads
+    }
+
+    set bits {}
+    foreach inst [$block getInsts] {
+      if {[regexp {u_revision\.g_bit\[(\d+)\]\.u_(high|low)$} [string map {\\ {}} [$inst getName]] -> bit level]} {
+        dict set bits $bit $level $inst
+      }
+    }
+    set value 0
+    set widest 0.0
+    set problems {}
+    for {set bit 0} {$bit < $revision_bits} {incr bit} {
+      if {![dict exists $bits $bit high] || ![dict exists $bits $bit low]} {
+        lappend problems "bit $bit lacks a tie"
+        continue
+      }
+      set high [dict get $bits $bit high]
+      set low [dict get $bits $bit low]
+      if {![string match TIEHIx1_* [[$high getMaster] getName]] || ![string match TIELOx1_* [[$low getMaster] getName]]} {
+        lappend problems "bit $bit of [[$high getMaster] getName] and [[$low getMaster] getName]"
+      }
+      set a [$high getBBox]
+      set b [$low getBBox]
+      set gap [um [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) + max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
+      set widest [expr {max($widest, $gap)}]
+      if {$gap > $revision_gap} {
+        lappend problems [format "bit %d ties %.3f um apart" $bit $gap]
+      }
+      set high_loads [tie_loads $high]
+      set low_loads [tie_loads $low]
+      if {($high_loads > 0) == ($low_loads > 0)} {
+        lappend problems "bit $bit ties drive $high_loads and $low_loads loads"
+      } elseif {$high_loads > 0} {
+        set value [expr {$value | (1 << $bit)}]
+      }
+    }
+    item spares/revision [expr {[dict size $bits] == $revision_bits && ![llength $problems]}] [format \
+      "%d bits reading 0x%02X, one tie of each used and one open, at most %.3f um apart, %d faults %s" \
+      [dict size $bits] $value $widest [llength $problems] [lrange $problems 0 2]]
   }
 }
 

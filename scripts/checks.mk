@@ -39,8 +39,14 @@ check-floorplan-cfg_top:
 	$(call check_floorplan,cfg_top,placed,$(BUILD)/cfg_top/flow/placed.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN))
 	$(if $(wildcard $(BUILD)/cfg_top/flow/final.def),$(call check_floorplan,cfg_top,final,$(BUILD)/cfg_top/flow/final.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN)))
 
-# East tile 5 placed R0 instead of MY, a tile far below its utilization, and chains of one and two flops: the check
-# must fail on each
+# The spare cases read the tile's setup for the group contents, and stand one large cell in for the tile's logic so
+# that the spares' share stays in its band
+CHECK_CASE_SETUP = BLOCK=cfg_tile BLOCK_DIR=flow/cfg_tile FLOW_LIB=flow/lib FLOW_HOME=$(FLOW_HOME) RESULTS=$(dir $(CHECK_CASE_LOG)) THREADS=1
+CHECK_CASE_SPARES = $(CHECK_CASE_SETUP) CHECK_BLOCK=cfg_tile CHECK_STAGE=final CHECK_GROUPS=spares \
+                    CHECK_LEFS="$(CHECK_KIT_LEFS) tests/cases/logic_block.lef"
+
+# East tile 5 placed R0 instead of MY, a tile far below its utilization, chains of one and two flops, a cell far from
+# every spare group and a group short of a cell: the check must fail on each
 check-floorplan-cases:
 	@mkdir -p $(dir $(CHECK_CASE_LOG))
 	@if CHECK_BLOCK=cfg_top CHECK_GROUPS=orientation CHECK_DEF=tests/cases/top_tile_not_mirrored.def \
@@ -62,3 +68,17 @@ check-floorplan-cases:
 	@grep -q '^FAIL scan/balance:' $(CHECK_CASE_LOG) || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
 	@grep '^FAIL' $(CHECK_CASE_LOG)
 	@echo "check-floorplan-cases: the unbalanced chains fail as they must"
+	@if $(CHECK_CASE_SPARES) CHECK_DEF=tests/cases/tile_spares_far.def \
+	    $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASE_LOG) 2>&1; then \
+	  echo "check-floorplan-cases: the cell far from the spares passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(CHECK_CASE_LOG))" = 1 && grep -q '^FAIL spares/distance: .* the farthest u_far ' $(CHECK_CASE_LOG) \
+	  || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CHECK_CASE_LOG)
+	@echo "check-floorplan-cases: the cell far from the spares fails as it must"
+	@if $(CHECK_CASE_SPARES) CHECK_DEF=tests/cases/tile_spares_missing_cell.def \
+	    $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASE_LOG) 2>&1; then \
+	  echo "check-floorplan-cases: the group short of a cell passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(CHECK_CASE_LOG))" = 1 && grep -q '^FAIL spares/intact: .*g00 holds 0 of 1 XOR2x2_' $(CHECK_CASE_LOG) \
+	  || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CHECK_CASE_LOG)
+	@echo "check-floorplan-cases: the group short of a cell fails as it must"
