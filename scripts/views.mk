@@ -15,7 +15,7 @@ VIEW_SDC_cfg_tile = $(cfg_tile_SDC)
 VIEW_SDC_cfg_top  = $(TOP_SDC)
 
 view_layout = $(VIEWS_LAYOUT)/$(1)/flow/final.$(2)
-view_files = $(addprefix $(VIEWS_OUT)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+view_files = $(addprefix $(VIEWS_OUT)/$(1)/$(1),.gds .lef .v _spares.csv $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEW_MODES_$(1)),_$(mode).sdc))
 VIEW_FILES = $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level)))
 
@@ -89,6 +89,15 @@ $$(VIEWS_OUT)/$(1)/$(1)_%.spef: $$($(1)_VIEW_SPEF)
 $$(VIEWS_OUT)/$(1)/$(1).lef: $$($(1)_VIEW_ODB) $$($(1)_VIEW_SCRIPTS)
 	$$(call view_session,$(1),lef,VIEW=lef VIEW_FILE=$$(VIEWS_WORK)/$(1)/$(1).lef)
 	@mv $$(VIEWS_WORK)/$(1)/$(1).lef $$@
+
+# The spare cells, and at the top the revision ties, by place for metal changes after the hand-off
+$$(VIEWS_OUT)/$(1)/$(1)_spares.csv: $$($(1)_VIEW_ODB) $$(call view_stamp,scripts/spare_list.tcl)
+	@mkdir -p $$(VIEWS_WORK)/$(1) $$(@D)
+	@SPARE_LAYOUT=$$(call view_layout,$(1),odb) SPARE_LIST=$$(VIEWS_WORK)/$(1)/$$(@F) \
+	  $$(PNR) -no_init -no_splash -threads $$(THREADS) -exit scripts/spare_list.tcl > $$(VIEWS_WORK)/$(1)/spares.log 2>&1 \
+	  || { tail -n 20 $$(VIEWS_WORK)/$(1)/spares.log; echo "views $(1): spare list failed, see $$(VIEWS_WORK)/$(1)/spares.log"; exit 1; }
+	@mv $$(VIEWS_WORK)/$(1)/$$(@F) $$@
+	@echo "views $(1): $$$$(tail -n 1 $$(VIEWS_WORK)/$(1)/spares.log)"
 
 # Without driving cells, which the model would count into every arc
 $$(VIEWS_WORK)/$(1)/views.sdc: $$(call view_stamp,$$(VIEW_SDC_$(1)))
