@@ -14,11 +14,14 @@ OUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 FLOP, ICG = re.compile(r"(SDF|DFF|ASYNC_DFF)"), re.compile(r"ICG")
 BUFINV, PHYSICAL = re.compile(r"(BUF|INV|HB|CKINV)"), re.compile(r"(FILLER|DECAP|TAPCELL)")
 LANE, PORT = r"g_lane\[\d+\]\.u_lane\.", r"g_port\[\d+\]\.u_port\."
+SPARE = re.compile(r"spare_g\d+_[A-Za-z0-9]+_\d+$")
 # ATTRIBUTION
 # A flop or named cell takes its unit from its name, the first pattern that matches. The clock tree runs from the
 # clock port through buffers and clock gates. A buffer or inverter without a unit in its name takes the unit of its
 # input's driver, back through such buffers. A logic cell, or a buffer fed from a port, takes the unit of its nearest
 # loads: forward through unnamed cells to the first named registers or output ports, the unit with most such pins.
+# The spare cells (spare_gNN_CELL_k) are a unit of their own, named like registers, so a hold buffer on the scan hop
+# behind a spare flop joins them too.
 UNITS = [
     ("ingress (u_ingress)", r"u_ingress\."),
     ("dispatch (u_dispatch)", r"u_dispatch\."),
@@ -35,12 +38,13 @@ UNITS = [
     ("ports: credit returns", PORT + r"credit_return\["),
     ("tile-level registers", r"[^.]+\$"),
 ]
-CLOCK_UNIT, PHYSICAL_UNIT = "clock tree and clock gates", "fillers, decaps and taps (no power)"
-UNIT_ORDER = [row for row, _ in UNITS] + [CLOCK_UNIT, PHYSICAL_UNIT]
+SPARE_UNIT, CLOCK_UNIT, PHYSICAL_UNIT = "spares", "clock tree and clock gates", "fillers, decaps and taps (no power)"
+UNIT_ORDER = [row for row, _ in UNITS] + [SPARE_UNIT, CLOCK_UNIT, PHYSICAL_UNIT]
 OUTPUT_PORT_UNITS = [(r"pe_", "ports: output registers"), (r"link_credit", "ingress (u_ingress)"),
                      (r"", "tile-level registers")]
 GROUPS = ["flops' clock pins", "flops' data", "flop switching", "clock tree", "clock gates",
-          "data buffers and inverters", "other logic", "fillers, decaps and taps", "leakage, all cells"]
+          "data buffers and inverters", "other logic", "spare cells", "fillers, decaps and taps", "leakage, all cells"]
+SPARE_LEAKAGE = "leakage, spare cells"  # a part of leakage, all cells, so left out of the sum
 
 
 class Fail(Exception):
@@ -130,7 +134,9 @@ def classify(instances, ports, clock):
     group, named = {}, {}
     for name, (cell, pins) in instances.items():
         named[name] = next((row for row, pattern in UNITS if re.match(pattern, name)), None)
-        if ICG.match(cell):
+        if SPARE.match(name):
+            group[name], named[name] = "spare cells", SPARE_UNIT
+        elif ICG.match(cell):
             group[name], named[name] = "clock gates", CLOCK_UNIT
         elif FLOP.match(cell):
             group[name] = "flop"
@@ -146,7 +152,7 @@ def classify(instances, ports, clock):
     while pending:  # the clock tree, from the port through buffers and clock gates to the flops' CLK pins
         for name, pin in loads.get(pending.pop(), []):
             cell, pins = instances[name]
-            if group.get(name) == "flop" and pin == "CLK":
+            if FLOP.match(cell) and pin == "CLK":
                 continue
             if ICG.match(cell) and pin == "CLK" or BUFINV.match(cell) and group.get(name) in (None, "clock tree"):
                 group[name], named[name] = group.get(name, "clock tree"), CLOCK_UNIT
@@ -213,43 +219,51 @@ def check_sum(what, cells, mw, report, report_mw):
 def by_group(instances, group, report, rates, clock_rate, report_mw):
     """Rows of the first table; the flops' internal power split by the energy of a CLK transition of idle flops."""
     # Flops behind a closed gate draw internal power from their data inputs alone, so only flops clocked in every
-    # cycle serve as the measure.
+    # cycle serve as the measure. Spare flops stay out of the measure and the split, since their power is all in
+    # their own group.
     flops = [name for name in instances if group[name] == "flop"]
     idle = [name for name in flops if rates[name][1] == 0 and rates[name][0] >= 0.99 * clock_rate]
     if not idle:
         raise Fail("activity: no flop is clocked in every cycle with its output still, so the clock part cannot be "
                    "measured")
     energy = sum(report[name][1] for name in idle) / sum(rates[name][0] for name in idle)
-    sums = {g: [0, 0.0, 0.0, 0.0] for g in GROUPS}  # cells, internal, switching, leakage in mW
+    sums = {g: [0, 0.0, 0.0, 0.0] for g in GROUPS + [SPARE_LEAKAGE]}  # cells, internal, switching, leakage in mW
     for name in instances:
         key = "flops' clock pins" if group[name] == "flop" else group[name]
         sums[key][0] += 1
         sums[key][1] += report[name][1] * 1e3
         sums[key][2] += report[name][2] * 1e3
         sums["leakage, all cells"][3] += report[name][3] * 1e3
+        if group[name] == "spare cells":
+            sums[SPARE_LEAKAGE][3] += report[name][3] * 1e3
     flop_internal, sums["flop switching"][2] = sums["flops' clock pins"][1:3]
     clock_part = energy * sum(rates[name][0] for name in flops) * 1e3
     sums["flops' clock pins"][1:3] = [clock_part, 0.0]
     sums["flops' data"][1] = flop_internal - clock_part
     rows, total = [], [0, 0.0, 0.0, 0.0]
-    for g in GROUPS:
+    for g in GROUPS + [SPARE_LEAKAGE]:
         if min(sums[g]) < 0:
             raise Fail(f"negative: group {g} comes to {sums[g]}")
-        total = [a + b for a, b in zip(total, sums[g])]
+        if g in GROUPS:
+            total = [a + b for a, b in zip(total, sums[g])]
         rows.append([g, f"{sums[g][0]:,}" if sums[g][0] else "-", *(f"{v:.3f}" for v in sums[g][1:]),
                      f"{sum(sums[g][1:]):.3f}", f"{100 * sum(sums[g][1:]) / report_mw:.1f}"])
     check_sum("groups", total[0], sum(total[1:]), report, report_mw)
     rows.append(["sum", f"{total[0]:,}", *(f"{v:.3f}" for v in total[1:]), f"{sum(total[1:]):.3f}", "100.0"])
+    leakage_uw = sums[SPARE_LEAKAGE][3] * 1e3, sums["leakage, all cells"][3] * 1e3
     note = (f"Flops' clock pins: the {len(idle):,} flops clocked in every cycle whose output never toggles draw "
             f"{energy * 1e18:.1f} aJ of internal energy per CLK transition, and every flop's clock part is that "
-            f"times its CLK transition rate; flops' data is the rest of the flops' internal power.")
+            f"times its CLK transition rate; flops' data is the rest of the flops' internal power. Spare cells "
+            f"(spare_gNN_CELL_k) hold all the spares' power but leakage, the spare flops' clock pins included. "
+            f"Leakage, spare cells ({leakage_uw[0]:.3f} uW of {leakage_uw[1]:.3f} uW) is a part of leakage, all cells "
+            f"and is not added to the sum again.")
     return rows, note
 
 
 def by_unit(instances, group, unit, report, rates, clock_rate, frequency, report_mw):
     units = {u: [0, 0, 0.0, 0.0, 0.0] for u in UNIT_ORDER}  # cells, flops, clocked, changing, mW
     for name in instances:
-        flop = group[name] == "flop"
+        flop = name in rates
         add = [1, flop, flop and rates[name][0] / clock_rate, flop and rates[name][1] / frequency,
                report[name][4] * 1e3]
         units[unit[name]] = [a + b for a, b in zip(units[unit[name]], add)]
@@ -295,8 +309,8 @@ def main():
     unit = attribute(instances, ports, group, named, drivers, loads)
     if activity.get(args.clock, 0) <= 0:
         raise Fail(f"activity: no transitions on the clock port {args.clock}")
-    rates = {}  # flop: (CLK transitions, output transitions) per second
-    for name in (name for name in instances if group[name] == "flop"):
+    rates = {}  # flop, spare flops too: (CLK transitions, output transitions) per second
+    for name in (name for name in instances if FLOP.match(instances[name][0])):
         pins = ("CLK", "QN" if "QN" in instances[name][1] else "Q")
         for pin in (pin for pin in pins if f"{name}.{pin}" not in activity):
             raise Fail(f"activity: the activity file misses pin {pin} of flop {name}")

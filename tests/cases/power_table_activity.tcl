@@ -43,5 +43,13 @@ set "::so::activity(_13_.A)" {1.5e+09 0.5}
 set "::so::activity(_13_.Y)" {1.5e+09 0.5}
 set "::so::activity(output4.A)" {1.5e+09 0.5}
 set "::so::activity(output4.Y)" {1.5e+09 0.5}
+set "::so::activity(spare_g00_TIELOx1_0.L)" {0 0}
+set "::so::activity(spare_g00_NAND2x1_0.A)" {0 0}
+set "::so::activity(spare_g00_NAND2x1_0.B)" {0 0}
+set "::so::activity(spare_g00_SDFHx1_0.CLK)" {3e+09 0.5}
+set "::so::activity(spare_g00_SDFHx1_0.D)" {0 0}
+set "::so::activity(spare_g00_SDFHx1_0.QN)" {0 1}
+set "::so::activity(spare_g00_SDFHx1_0.SE)" {0 0}
+set "::so::activity(spare_g00_SDFHx1_0.SI)" {1.5e+09 0.5}
 foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {
 }

@@ -1,5 +1,5 @@
 // A hand-written stand-in for the tile's routed netlist, for the power-table cases: a clock buffer, a lane clock
-// gate and its leaf buffer, three flops, logic, inserted buffers, a filler and a tap.
+// gate and its leaf buffer, three flops, logic, inserted buffers, a filler, a tap, and a spare flop, gate and tie.
 module cfg_tile (clk,
     scan_en,
     link_valid,
@@ -21,6 +21,8 @@ module cfg_tile (clk,
  wire net2;
  wire clknet_0_clk;
  wire clknet_leaf_0__6_;
+ wire scan_spare_9;
+ wire spare_g00_TIELOx1_0_net;
 
  DECAPx1_ASAP7_75t_R FILLER_0_1 ();
  TAPCELL_ASAP7_75t_R TAP_TAPCELL_ROW_0_2 ();
@@ -36,7 +38,7 @@ module cfg_tile (clk,
     .QN(_2_),
     .D(_1_),
     .SE(scan_en),
-    .SI(_7_));
+    .SI(scan_spare_9));
  SDFHx1_ASAP7_75t_R \g_lane[0].u_lane.store[0]$_DFFE_PP_  (.CLK(clknet_leaf_0__6_),
     .QN(_4_),
     .D(_3_),
@@ -66,4 +68,12 @@ module cfg_tile (clk,
     .Y(_8_));
  BUFx3_ASAP7_75t_R output4 (.A(_8_),
     .Y(pe_write_data[0]));
+ TIELOx1_ASAP7_75t_R spare_g00_TIELOx1_0 (.L(spare_g00_TIELOx1_0_net));
+ NAND2x1_ASAP7_75t_L spare_g00_NAND2x1_0 (.A(spare_g00_TIELOx1_0_net),
+    .B(spare_g00_TIELOx1_0_net));
+ SDFHx1_ASAP7_75t_R spare_g00_SDFHx1_0 (.CLK(clknet_0_clk),
+    .QN(scan_spare_9),
+    .D(spare_g00_TIELOx1_0_net),
+    .SE(scan_en),
+    .SI(_7_));
 endmodule
