@@ -152,6 +152,9 @@ After the tree, a buffer is put before a tile's clock pin where the tile's regis
 After the tree is built, LVT delay cells at the ``axi_clk`` port bring the register domain's mean arrival to within 20 ps of the core domain's at SS, the corner at which the clock script compares them (2.2 ps on placement estimates in run top-26, 2.1 ps late after routing). At FF it stays 19.3 ps early (run top-26). RVT delay cells balanced it at SS but left it 39 ps early at FF.
 The cells stay ahead of the register domain's test mux. The tree builder already balances ``scan_clk`` at the two muxes, so cells behind the mux delayed the register domain twice in ``shift`` and broke hold by 131 ps (run top-10).
 
+The tree clocks the skid buffer's head about 80 ps after the transmitters, less about 30 to 50 ps of common path, and the paths from the head through the write check into the transmitters are the top's tightest. In run top-34 they missed by 0.6 ps after the ECO, while the paths out of the transmitters kept 29 ps of setup and those into them 39 ps of hold at FF.
+One delay cell (LVT ``BUFx4``) on each leaf net of the transmitters' registers therefore moves part of that skew to where it can be paid, 70 cells in run top-35, which then met setup by 11.9 ps in the flow.
+
 Routing and ECO
 ---------------
 
@@ -177,6 +180,7 @@ The top's logic lies only in the spine and the edge strips, so its spare groups 
 * Edge strips. The strips hold only port buffers, so each has 11 small groups (inverters, a buffer, a NAND and a NOR gate, ties), about 45 um apart. Within a strip 2.3 um wide, no point is more than about 24 um from a group.
 
 The ``spares`` stage (``flow/cfg_top/spares.tcl``) runs on the legal placement and finds the spine between the tile stacks and the strips by query, as the placement does. Strip groups join the strips' exclusive region, so the legalizer keeps them in the strip.
+Each spare flop joins the chain behind the nearest scan flop whose chain is still short of the balanced length, so the top's chains hold 366 to 370 flops. Joined to the nearest chain alone, the northern spares all went to the last chain, which grew to 395 flops (run top-33).
 The spine's flops take the core clock after its test mux. The groups within 25 um of the register block's flops (six) give their second flop the register clock instead.
 The tree builder does not see the spare flops. Once the tree is built, each joins the leaf net of the nearest register of its own clock (at most about 50 um away), because as sinks of the tree, scattered in pairs along the spine, they cost the worst setup after the tree another 14 ps (runs top-31 and top-32).
 The stage also places the open tie of each revision bit beside the used one, so the bit can be moved from one tie to the other with a short wire on M1 or M2. All sixteen revision ties are kept from repair from the floorplan on.

@@ -303,6 +303,50 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 6,069
      - ``power_recovery.rst``
+   * - tile-12
+     - tile
+     - not committed
+     - final
+     - 10.0
+     - 0.0
+     - 5.3
+     - 0
+     - 0
+     - 6,151
+     - ``spares.rst``
+   * - tile-13
+     - tile
+     - not committed
+     - final
+     - 10.1
+     - 0.0
+     - 4.5
+     - 0
+     - 0
+     - 6,106
+     - ``spares.rst``
+   * - tile-14
+     - tile
+     - ``f051bae``
+     - final
+     - 10.0
+     - 0.0
+     - 3.9
+     - 0
+     - 0
+     - 6,115
+     - ``spares.rst``
+   * - tile-15
+     - tile
+     - ``a23dea2``
+     - final
+     - 10.1
+     - 0.0
+     - 4.0
+     - 0
+     - 0
+     - 6,120
+     - ``spares.rst``
    * - top-17
      - top
      - ``4ab00a0`` with tile-8's outline
@@ -413,3 +457,102 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 5,149
      - ``held_beat.rst``
+   * - top-27
+     - top
+     - not committed
+     - global route
+     - not read
+     - not read
+     - not read
+     - 10.1% of the die
+     - not read
+     - not read
+     - ``spares.rst``
+   * - top-28
+     - top
+     - not committed
+     - placement (four trials)
+     - 22.0 (trial d)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``spares.rst``
+   * - top-29
+     - top
+     - not committed
+     - final
+     - 11.8
+     - 0.0
+     - 4.1
+     - 0
+     - 0
+     - 5,357
+     - ``spares.rst``
+   * - top-30
+     - top
+     - not committed
+     - final
+     - -11.4
+     - -117.1
+     - 4.1
+     - 0
+     - 0
+     - 5,225
+     - ``spares.rst``
+   * - top-31
+     - top
+     - not committed
+     - final
+     - -5.1
+     - -7.8
+     - 5.7
+     - 0
+     - 0
+     - 5,411
+     - ``spares.rst``
+   * - top-32
+     - top
+     - not committed
+     - final
+     - -2.3
+     - -4.8
+     - 5.2
+     - 0
+     - 0
+     - 5,188
+     - ``spares.rst``
+   * - top-33
+     - top
+     - ``bf8ee10``
+     - final
+     - 4.1
+     - 0.0
+     - 4.3
+     - 0
+     - 0
+     - 4,955
+     - ``spares.rst``
+   * - top-34
+     - top
+     - ``a23dea2``
+     - final
+     - -0.6
+     - -0.6
+     - 6.4
+     - 0
+     - 0
+     - 5,330
+     - ``spares.rst``
+   * - top-35
+     - top
+     - ``6a38671``
+     - final
+     - 11.9
+     - 0.0
+     - 4.2
+     - 0
+     - 0
+     - 5,268
+     - ``spares.rst``
