@@ -32,6 +32,7 @@ include scripts/proofs.mk
 include scripts/signoff.mk
 include ci.mk
 include scripts/views.mk
+include scripts/eco_trial.mk
 
 clean:
 	rm -rf $(BUILD)/*
