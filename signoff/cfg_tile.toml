@@ -101,3 +101,9 @@ to_ns = "peak_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 27.0
+
+# HAND-OFF
+# The committed list of spare cells is the one that make views writes from the routed tile
+[[rebuilt]]
+committed = "doc/spares_cfg_tile.csv"
+built = "build/views/cfg_tile/cfg_tile_spares.csv"

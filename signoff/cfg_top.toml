@@ -115,6 +115,11 @@ reason = "requests start on a 64-byte beat, so the low six address bits are alwa
 committed = "signoff/cfg_top_power.toml"
 built = "build/bump/cfg_top_sources.toml"
 
+# The committed list of spare cells and revision ties is the one that make views writes from the routed top
+[[rebuilt]]
+committed = "doc/spares_cfg_top.csv"
+built = "build/views/cfg_top/cfg_top_spares.csv"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
