@@ -8,6 +8,16 @@ Signal behaviour is specified in the interface note and is not repeated here.
 Layout figures in this note are from run top-26 with the tile of run tile-11, the layouts of release 1.2 at commit ``3755d8a``, rebuilt from a clean checkout. The clock pins' loads name run top-21 and were not read again on run top-26.
 The clock figures were measured on that routed top, as described under Clocks.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 prepares the block for a change of function on metal alone after its base layers are frozen. Nothing changes at the ports or in function, and the outline, pins, bumps and grid are those of release 1.2.
+
+* Both levels carry spare cells in groups (specification, Spare cells): 32 groups in each tile and 70 at the top, 48 along the spine and 22 in the edge strips. Every logic cell lies within 25 um of a group. ``doc/spares_cfg_tile.csv`` and ``doc/spares_cfg_top.csv`` list every spare cell by instance, cell, group and place, and ``make views`` writes them again from the routed layouts.
+* ``ID[7:0]`` is the metal revision and still reads ``0x01``. Each bit comes from a high and a low tie cell side by side, and the top's spare list names them (group ``revision``). A change of metal alone can set any bit.
+* The spare flops are scan flops on the chains, so the tiles' chains now hold 372 to 374 flops and the top's 366 to 370. The scan pins and their order are unchanged.
+* The transmitters' registers at the top are clocked one delay cell later than the tree brings them (Top floorplan, Clock tree), which changes no clock pin and no port budget.
+
 Changes in release 1.2
 ----------------------
 

@@ -287,3 +287,6 @@ The spine with its channels of 5.040 um (west) and 5.022 um (east) is 58.176 x 4
 
 Release 1.2 reopened the top's RTL so that every image that commits meets the commit figure (Held beat), and the change stands in the review table (Design review, Held beat review and Changes after the freeze).
 The tiles are unchanged, and so are the outlines, die and channels of release 1.1.
+
+Release 1.3 reopened the top's RTL for the revision wrapper alone (Spare cells), and the change stands in the review table (Design review, Spare cell review and Changes after the freeze).
+The spares fit both levels inside their outlines, so the outlines, die and channels of release 1.1 stand.
