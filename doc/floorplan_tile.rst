@@ -155,7 +155,7 @@ The west column lies among the port blocks, so each port's arbiter, queue and ou
 With 19.8 um between columns and 15.0 um between rows, no point of the core is more than about 17 um from a group's centre, inside the specification's 25 um.
 
 The ``spares`` stage (``flow/cfg_tile/spares.tcl``) runs on the legal placement. It puts each group's cells side by side in two rows at its place, clocks the two flops from ``clk`` and links each into the chain behind the nearest scan flop among the chains still short of the balanced length. The legalizer then fits the groups in, moving no cell more than about 1.5 um, and the groups are fixed for every later stage.
-The groups take 73 um2 (608 cells), which raises the final utilization by about 0.5 points, and the chains hold 372 to 374 flops.
+The groups take 73 um2 (608 cells), and with the repairs after them the final utilization rises by about one point, to 65.6% in run tile-16. The chains hold 372 to 374 flops.
 Put in before the timing-driven placement instead, as obstacles that it had to place around, the groups moved the worst setup after placement by 10 to 20 ps from one trial to the next at the top (runs top-29 to top-31), so both levels place them into the finished placement.
 
 Scan

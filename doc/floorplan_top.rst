@@ -182,7 +182,7 @@ The top's logic lies only in the spine and the edge strips, so its spare groups 
 The ``spares`` stage (``flow/cfg_top/spares.tcl``) runs on the legal placement and finds the spine between the tile stacks and the strips by query, as the placement does. Strip groups join the strips' exclusive region, so the legalizer keeps them in the strip.
 Each spare flop joins the chain behind the nearest scan flop whose chain is still short of the balanced length, so the top's chains hold 366 to 370 flops. Joined to the nearest chain alone, the northern spares all went to the last chain, which grew to 395 flops (run top-33).
 The spine's flops take the core clock after its test mux. The groups within 25 um of the register block's flops (six) give their second flop the register clock instead.
-The tree builder does not see the spare flops. Once the tree is built, each joins the leaf net of the nearest register of its own clock (at most about 50 um away), because as sinks of the tree, scattered in pairs along the spine, they cost the worst setup after the tree another 14 ps (runs top-31 and top-32).
+The tree builder does not see the spare flops. Once the tree is built, each joins the leaf net of the nearest register of its own clock (at most 50.7 um away in run top-36), because as sinks of the tree, scattered in pairs along the spine, they cost the worst setup after the tree another 14 ps (runs top-31 and top-32).
 The stage also places the open tie of each revision bit beside the used one, so the bit can be moved from one tie to the other with a short wire on M1 or M2. All sixteen revision ties are kept from repair from the floorplan on.
 
 Scan

@@ -279,6 +279,32 @@ The port output registers (5.4 mW) take a complemented word at every port in eve
 The flops' data part grew from 1.7 to 4.3 mW, because the complemented write bus now reaches the data pins of entries whose clock stays off, and a flop draws internal power from a data edge even without a clock edge.
 The ungated part of the tree still drives the 129 gates and the flops that load in most cycles (pointers, credits, dispatch's slots, root and output registers) in every cycle.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 adds 32 spare groups to each tile and 70 to the top (specification, Spare cells).
+Their gates have every input tied, so they never switch and cost leakage alone. The spare flops are clocked in every cycle and cost their clock pins, 1.81 uW a flop, like every other flop that the clock reaches.
+From the tile's sign-off power report (``make power-table``) on the layout of release 1.3, at TT in the peak window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Power
+   * - spare cells, all but leakage (the 64 flops' clock pins)
+     - 608
+     - 0.116 mW, 0.5% of the tile's 23.35 mW
+   * - spare cells, leakage
+     - 608
+     - 0.54 uW of the tile's 9.42 uW
+   * - tile, all cells
+     - 60,852
+     - 23.35 mW
+
+The ``BUFx6f`` leaks about 4 nW and the ``XOR2x2`` about 2 nW, the other spare gates under 1.1 nW each, and a tie cell about 1 pW.
+The top's 96 spare flops add about 0.17 mW of clock pin power at the same rate. The top's power was not split by cell group, so its spares' leakage was not read from a report. At the tile's leakage per cell type, its 1,066 spare cells leak about 1 uW.
+
 Stage power
 ~~~~~~~~~~~
 

@@ -53,6 +53,19 @@ Checks in every run
 * At each idle point ``COUNTS``, ``ERROR``, ``LAST_CRC``, ``LAST_IMAGE`` and ``STATUS`` match what the loads pushed since the last reset must leave.
 * A watchdog fails a run that stops making progress.
 
+Release 1.3
+~~~~~~~~~~~
+
+The testbench, its make include and the model data are those of release 1.2, held fixed while the spare cells were laid in, and the RTL changes only in the revision wrapper, which reads the same ``ID``.
+Every run of the testbench therefore checks ``ID`` at ``32'h4346_4701`` as before. A later change of the revision on metal needs the testbench's expected value to follow the change (specification, Spare cells).
+The tile's design file now lists the revision wrapper and the parser's write check among the testbench's files, because sign-off builds the testbench from that list and models only the kit cells of the files listed. That changed the draw of the tile's mutants (Results).
+
+The spares add checks beside the testbench:
+
+* ``make scan-shift`` flushes every chain with the spare flops on it (tiles 372 to 374 flops, top 366 to 370).
+* The floorplan check's ``spares`` items hold every group intact, fixed and tied, the spacing and area share, and the top's revision pairs (``make check-floorplan-cases`` shows a far cell and a short group failing).
+* ``make eco-trial`` makes a change on metal alone at each level and runs sign-off's frozen check on it (``runs/eco_trial.rst``).
+
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

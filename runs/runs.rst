@@ -347,6 +347,17 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 6,120
      - ``spares.rst``
+   * - tile-16
+     - tile
+     - ``9ad4671``
+     - final
+     - 10.2
+     - 0.0
+     - 5.1
+     - 0
+     - 0
+     - 6,159
+     - ``spares.rst``
    * - top-17
      - top
      - ``4ab00a0`` with tile-8's outline
@@ -555,4 +566,15 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 0
      - 5,268
+     - ``spares.rst``
+   * - top-36
+     - top
+     - ``9ad4671``
+     - final
+     - 9.3
+     - 0.0
+     - 5.6
+     - 0
+     - 0
+     - 5,195
      - ``spares.rst``
