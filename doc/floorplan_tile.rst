@@ -164,7 +164,7 @@ Scan
 After the floorplan every plain flop is swapped for the scan flop of the same drive and threshold (``DFFHQNx1`` for ``SDFHx1``), with ``SE`` on ``scan_en``.
 Both have only an inverted output, so the function is unchanged and the chains invert from flop to flop.
 Every storage entry has its own clock gate, and each gate (129 ``ICGx5`` with the lanes' own) keeps its wrapper instance, with ``SE`` on ``scan_en``.
-After the first placement the 11,891 flops are stitched by location into 32 chains of 371 or 372 flops, from ``scan_in[c]`` to ``scan_out[c]``.
+After the first placement the 11,891 flops are stitched by location into 32 chains of 371 or 372 flops, from ``scan_in[c]`` to ``scan_out[c]``, and the spares stage adds its 64 flops to them (Spare cells).
 The chains fan out from the scan pins in sectors of equal flop count, and each runs out along one half of its sector and back along the other, so that both of its ends lie towards the scan pins.
 The buffer in front of each ``scan_out`` port, which drove a constant until then, takes the last flop of its chain.
 ``scan_en`` gets its buffer tree from the design repair, like any net with about 12,000 loads.

@@ -189,7 +189,7 @@ Scan
 ----
 
 The top's own flops are swapped for scan flops at the floorplan, except the two synchronizer stages of each reset.
-After the first placement they are cut into 14 chains of equal length along the spine (362 or 363 flops, the tiles' chains hold 371 or 372), from ``scan_in[256+c]`` to ``scan_out[256+c]``, each running north along the west half of its stretch and back along the east half.
+After the first placement they are cut into 14 chains of equal length along the spine (362 or 363 flops, 366 to 370 once the spares stage has added its 96 flops, while the tiles' chains hold 372 to 374), from ``scan_in[256+c]`` to ``scan_out[256+c]``, each running north along the west half of its stretch and back along the east half.
 The tiles' chains pass straight from a top port to the tile and back.
 
 Checks

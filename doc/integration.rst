@@ -5,7 +5,7 @@ The cluster's configuration loader is placed as one hard block, ``cfg_top``, whi
 It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
 Signal behaviour is specified in the interface note and is not repeated here.
 
-Layout figures in this note are from run top-26 with the tile of run tile-11, the layouts of release 1.2 at commit ``3755d8a``, rebuilt from a clean checkout. The clock pins' loads name run top-21 and were not read again on run top-26.
+Layout figures in this note are from run top-36 with the tile of run tile-16, the layouts of release 1.3 at commit ``d783e1d``, rebuilt from a clean checkout, unless they name another run.
 The clock figures were measured on that routed top, as described under Clocks.
 
 Changes in release 1.3
@@ -152,19 +152,19 @@ Clocks
    * - Clock
      - Period
      - Relation
-     - Load at the pin, SS and FF (run top-21)
+     - Load at the pin, SS to FF (run top-36)
    * - ``clk``
      - 0.66667 ns
      - core clock
-     - 2.18 to 2.77 fF (``BUFx24_ASAP7_75t_L`` and 0.50 fF of wire)
+     - 2.09 to 3.13 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.41 fF of wire)
    * - ``axi_clk``
      - 1.33333 ns
      - divided from ``clk`` outside the block, rising edges on every second rising edge of ``clk`` at the pins
-     - 1.07 to 1.21 fF (``BUFx4_ASAP7_75t_L`` and 0.68 fF)
+     - 0.88 to 1.10 fF (``BUFx4_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.50 fF)
    * - ``scan_clk``
      - 5 ns
      - asynchronous to both, used only with ``test_mode`` at 1
-     - 5.32 to 5.91 fF (``BUFx24_ASAP7_75t_L`` and 3.65 fF)
+     - 2.16 to 3.20 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.48 fF)
 
 The clock ports have no port buffer. ``clk`` and ``axi_clk`` are timed as one synchronous pair, so the divider must keep their rising edges aligned at the pins.
 The constraints time the core clock at 666.665 ps, so that two of its cycles equal one ``axi_clk`` cycle exactly (Clocking and budgets, Clocks).
@@ -186,60 +186,60 @@ A tile's registers are its ``clk`` pin's arrival plus the insertion of the tile'
      - Tile registers (ps)
    * - ``clk``, func
      - SS
-     - 474.4 / 495.6 / 513.7
-     - 289.6 to 319.8
-     - 472.2 to 537.3
+     - 473.5 / 502.8 / 552.5
+     - 289.8 to 318.5
+     - 477.9 to 548.4
    * - ``clk``, func
      - TT
-     - 365.0 / 379.4 / 392.7
-     - 221.4 to 242.2
-     - 356.3 to 403.6
+     - 364.0 / 385.7 / 421.3
+     - 220.7 to 242.9
+     - 361.7 to 412.7
    * - ``clk``, func
      - FF
-     - 302.9 / 313.7 / 324.0
-     - 183.0 to 199.2
-     - 291.3 to 329.5
+     - 301.4 / 319.1 / 346.8
+     - 181.2 to 199.4
+     - 294.2 to 336.0
    * - ``axi_clk``, func
      - SS
-     - 489.0 / 497.7 / 507.3
+     - 484.6 / 494.4 / 506.2
      -
      -
    * - ``axi_clk``, func
      - TT
-     - 363.0 / 369.5 / 378.1
+     - 366.3 / 373.3 / 381.9
      -
      -
    * - ``axi_clk``, func
      - FF
-     - 289.2 / 294.4 / 302.1
+     - 296.7 / 302.2 / 309.0
      -
      -
    * - ``scan_clk``, shift
      - SS
-     - 492.7 / 514.5 / 532.7
-     - 308.0 to 338.8
-     - 490.5 to 556.3
+     - 513.5 / 543.1 / 594.4
+     - 329.9 to 360.3
+     - 518.0 to 590.3
    * - ``scan_clk``, shift
      - TT
-     - 379.0 / 393.5 / 407.3
-     - 235.5 to 256.8
-     - 370.3 to 418.2
+     - 394.7 / 416.5 / 453.4
+     - 251.4 to 275.1
+     - 392.4 to 444.8
    * - ``scan_clk``, shift
      - FF
-     - 313.2 / 325.2 / 336.1
-     - 194.7 to 211.4
-     - 303.1 to 341.7
+     - 327.2 / 344.9 / 373.7
+     - 207.1 to 226.3
+     - 320.0 to 362.9
 
-The top has 4,743 registers on ``clk`` and 340 on ``axi_clk``, and all 5,083 are on ``scan_clk`` in shift.
-Tiles 1, 3, 5 and 7 have one delay cell ahead of their ``clk`` pin and tiles 2 and 6 have two, from the step that balances the tiles against the spine, so their pins come 12 to 19 ps after those of tiles 0 and 4 at SS.
-The tile's views give 181.9 to 217.7 ps from the pin to its registers at SS, 134.0 to 161.9 ps at TT and 107.5 to 131.0 ps at FF at these slews.
-The tile's own abstract stage, with its 5% derates, reports 166.9 to 220.8 ps at SS, 123.6 to 164.6 ps at TT and 99.5 to 133.4 ps at FF.
+The top has 4,833 registers on ``clk`` and 346 on ``axi_clk``, spare flops included, and all 5,179 are on ``scan_clk`` in shift.
+Every tile has at least one delay cell ahead of its ``clk`` pin, and tiles 2, 6 and 7 have two or three, from the step that balances the tiles against the spine, so their pins come about 17 ps after those of the others at SS.
+The top's latest registers are the transmitters', which are clocked one delay cell late on purpose (Top floorplan, Clock tree).
+The tile's views give 188.0 to 230.1 ps from the pin to its registers at SS, 141.0 to 169.8 ps at TT and 112.9 to 136.6 ps at FF at these slews.
 
-The ``axi_clk`` registers come 2.1 ps after the ``clk`` registers at SS and 19.3 ps ahead of them at FF, because the balance of the two trees is made at SS alone (Open items).
-In release 1.0, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moved later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load. That was not measured again for releases 1.1 and 1.2.
+The ``axi_clk`` registers come 8.4 ps ahead of the ``clk`` registers at SS and 16.9 ps ahead at FF, because the balance of the two trees is made at SS alone (Open items).
+In release 1.0, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moved later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load. That was not measured again since.
 The sign-off derates of 5%, early and late, leave the means within 1 ps and widen each register's window by about a tenth of its arrival.
 
-``make clock-insertion`` makes the table in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-26) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
+``make clock-insertion`` makes the table and reads each clock pin's load in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-36) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
 On the layout of release 1.0 it gives that release's table to within 0.3 ps.
 
 Resets
@@ -351,14 +351,14 @@ The block is full scan with 270 chains, each from a ``scan_in`` pin to the ``sca
      - Pins
    * - ``32t`` to ``32t+31``, t = 0 to 7
      - 32 chains of tile ``t``, passing straight through from the top's pins
-     - 371 (13 chains) or 372 (19 chains)
+     - 372 to 374
      - beside the tile, on its outer edge
    * - 256 to 269
      - 14 chains of the top's own flops
-     - 362 or 363
+     - 366 to 370
      - south end of the spine
 
-They hold 100,207 scan flops: 11,891 in each tile and 5,079 in the top.
+They hold 100,815 scan flops: 11,955 in each tile and 5,175 in the top, the spare flops (64 in each tile, 96 in the top) included.
 The four synchronizer flops of the two resets are the only flops outside the chains.
 The scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, so a chain of odd length gives back its input inverted.
 
@@ -443,7 +443,7 @@ Open items
 ----------
 
 * Margins are thin. In sign-off the top meets setup by 11.0 ps and hold by 6.4 ps (``shift`` at FF), and the tile by 5.3 and 7.7 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
-* At FF the register domain's mean arrival is 19.3 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 2.1 ps after the core domain.
+* At FF the register domain's mean arrival is 16.9 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 8.4 ps ahead (within the flow's 20 ps tolerance).
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
 * Three mutants survive the testbench, two at the top and one in the tile (Verification).

@@ -200,7 +200,7 @@ Test
 ----
 
 Every flop except synchronizer stages is a scan flop, in chains of at most 400 flops, balanced within 5% over the whole cluster, tile and top chains alike.
-Each tile has 32 chains, each from a top port to a top port, and the top has 14 of its own, so that its chains of about 363 flops stay within 5% of the tiles' 371 and 372.
+Each tile has 32 chains, each from a top port to a top port, and the top has 14 of its own, so that its chains of about 363 flops stay within 5% of the tiles' 371 and 372. The spare flops bring them to 366 to 370 and the tiles' to 372 to 374 (Spare cells).
 Clock gates take ``scan_en`` on their test pin, and ``scan_en`` gets a buffer tree.
 In ``shift`` (``test_mode`` 1, ``scan_en`` 1), ``scan_clk`` reaches both domains through the two clock muxes, so every scan flop shifts on one clock and no lock-up latch is needed.
 

@@ -231,7 +231,7 @@ The simulator times are the wall time of each run with ``make bench``, which com
      - 30.3 to 31.3 s in three passes
      - about 10.7 s of wall time
 
-Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.2's ``make signoff`` at commit ``3755d8a`` (``runs/make_signoff.rst``), with this testbench.
+Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.3's ``make signoff`` at commit ``d783e1d`` (``runs/make_signoff.rst``), with this testbench.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +243,9 @@ Coverage, mutants and the gate-level runs below come from the whole sign-off run
    * - coverage, tile
      - 100% of lines (259 of 259) and of branches (111 of 111)
    * - mutants, top
-     - 29 of 30 caught over all modules (two more proved equivalent, one of them in the parser's write check), 19 of 20 in control logic, with the survivors of release 1.1
+     - 29 of 30 caught over all modules (two more proved equivalent, one of them in the parser's write check), 19 of 20 in control logic, with the survivors of release 1.2
    * - mutants, tile
-     - 30 of 30 caught over all modules (one more proved equivalent, and two set aside because they change only a clock gate's test pin, which the functional runs hold at 0), 19 of 20 in control logic
+     - 29 of 30 caught over all modules (one more proved equivalent, and two set aside because they change only a clock gate's test pin, which the functional runs hold at 0), 19 of 20 in control logic
    * - gatesim
      - every run passes on the synthesized and the final netlist of each level, from three random starts and from all ones
 
@@ -257,6 +257,8 @@ Each survivor of the previous revision got a directed case, except those that no
 * The last-beat flag of the ingress buffer's second entry: caught by the two-beat bad descriptor in ``errors``, whose discard would otherwise run on into the next image.
 * The reader's ``sized`` mark (no room for header, dictionary and trailer) held at 1: caught by the token counts that match the descriptor only in 16 bits.
 * The reader taking a descriptor in the first cycle of a register reset: caught by the held request in ``reset_axi``.
+
+The tile's draw of release 1.3 differs from release 1.2's, because the tile's design file now lists the revision wrapper among the testbench's files (Release 1.3), and it has one new survivor: lane 2's token FIFO leaves reset with bit 1 of its occupancy (a thermometer code) set instead of clear (``cfg_tile_lane.v``, line 80). No run tells that lane's behaviour after such a reset from the right one. The testbench is held fixed in this release, so this survivor stands as a listed miss until a run checks a lane's first tokens after a reset.
 
 The survivors that remain cannot be reached from the top's ports (see Not covered):
 
