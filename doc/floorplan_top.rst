@@ -153,7 +153,8 @@ After the tree is built, LVT delay cells at the ``axi_clk`` port bring the regis
 The cells stay ahead of the register domain's test mux. The tree builder already balances ``scan_clk`` at the two muxes, so cells behind the mux delayed the register domain twice in ``shift`` and broke hold by 131 ps (run top-10).
 
 The tree clocks the skid buffer's head about 80 ps after the transmitters, less about 30 to 50 ps of common path, and the paths from the head through the write check into the transmitters are the top's tightest. In run top-34 they missed by 0.6 ps after the ECO, while the paths out of the transmitters kept 29 ps of setup and those into them 39 ps of hold at FF.
-One delay cell (LVT ``BUFx4``) on each leaf net of the transmitters' registers therefore moves part of that skew to where it can be paid, 70 cells in run top-35, which then met setup by 11.9 ps in the flow.
+One delay cell on a leaf net of the transmitters' registers therefore moves part of that skew to where it can be paid. In run top-35 an LVT ``BUFx4`` on each of the 70 leaves met setup by 11.9 ps in the flow, but its weak edge took the clock transition at the transmitters to 88 ps at SS, over the 60 ps limit, and sign-off put one transmitter 35.4 ps after the mean arrival of all registers, over the 33.3 ps allowed at registers on port paths (the transmitters drive the tiles' link pins).
+The cell is now an LVT ``BUFx12f``, as strong as the tree's leaf buffers, and goes only on a leaf whose latest register stays within 15 ps after the mean arrival. In run top-37 that is 5 of 71 leaves, the worst clock transition is 54.6 ps, the transmitters lie within 17.3 ps of the mean in the flow's timer, and the top meets setup by 7.9 ps in the flow.
 
 Routing and ECO
 ---------------
@@ -182,7 +183,7 @@ The top's logic lies only in the spine and the edge strips, so its spare groups 
 The ``spares`` stage (``flow/cfg_top/spares.tcl``) runs on the legal placement and finds the spine between the tile stacks and the strips by query, as the placement does. Strip groups join the strips' exclusive region, so the legalizer keeps them in the strip.
 Each spare flop joins the chain behind the nearest scan flop whose chain is still short of the balanced length, so the top's chains hold 366 to 370 flops. Joined to the nearest chain alone, the northern spares all went to the last chain, which grew to 395 flops (run top-33).
 The spine's flops take the core clock after its test mux. The groups within 25 um of the register block's flops (six) give their second flop the register clock instead.
-The tree builder does not see the spare flops. Once the tree is built, each joins the leaf net of the nearest register of its own clock (at most 50.7 um away in run top-36), because as sinks of the tree, scattered in pairs along the spine, they cost the worst setup after the tree another 14 ps (runs top-31 and top-32).
+The tree builder does not see the spare flops. Once the tree is built, each joins the leaf net of the nearest register of its own clock (at most 50.7 um away in run top-37), because as sinks of the tree, scattered in pairs along the spine, they cost the worst setup after the tree another 14 ps (runs top-31 and top-32).
 The stage also places the open tie of each revision bit beside the used one, so the bit can be moved from one tie to the other with a short wire on M1 or M2. All sixteen revision ties are kept from repair from the floorplan on.
 
 Scan

@@ -5,7 +5,7 @@ The cluster's configuration loader is placed as one hard block, ``cfg_top``, whi
 It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
 Signal behaviour is specified in the interface note and is not repeated here.
 
-Layout figures in this note are from run top-36 with the tile of run tile-16, the layouts of release 1.3 at commit ``d783e1d``, rebuilt from a clean checkout, unless they name another run.
+Layout figures in this note are from run top-37 with the tile of run tile-16, the layouts of release 1.3 at commit ``71d1e83``, rebuilt from a clean checkout, unless they name another run.
 The clock figures were measured on that routed top, as described under Clocks.
 
 Changes in release 1.3
@@ -16,7 +16,7 @@ Release 1.3 prepares the block for a change of function on metal alone after its
 * Both levels carry spare cells in groups (specification, Spare cells): 32 groups in each tile and 70 at the top, 48 along the spine and 22 in the edge strips. Every logic cell lies within 25 um of a group. ``doc/spares_cfg_tile.csv`` and ``doc/spares_cfg_top.csv`` list every spare cell by instance, cell, group and place, and ``make views`` writes them again from the routed layouts.
 * ``ID[7:0]`` is the metal revision and still reads ``0x01``. Each bit comes from a high and a low tie cell side by side, and the top's spare list names them (group ``revision``). A change of metal alone can set any bit.
 * The spare flops are scan flops on the chains, so the tiles' chains now hold 372 to 374 flops and the top's 366 to 370. The scan pins and their order are unchanged.
-* The transmitters' registers at the top are clocked one delay cell later than the tree brings them (Top floorplan, Clock tree), which changes no clock pin and no port budget.
+* Five leaf nets of the transmitters' registers at the top carry a delay cell (Top floorplan, Clock tree), which changes no clock pin and no port budget.
 
 Changes in release 1.2
 ----------------------
@@ -152,7 +152,7 @@ Clocks
    * - Clock
      - Period
      - Relation
-     - Load at the pin, SS to FF (run top-36)
+     - Load at the pin, SS to FF (run top-37)
    * - ``clk``
      - 0.66667 ns
      - core clock
@@ -164,7 +164,7 @@ Clocks
    * - ``scan_clk``
      - 5 ns
      - asynchronous to both, used only with ``test_mode`` at 1
-     - 2.16 to 3.20 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.48 fF)
+     - 2.17 to 3.21 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.49 fF)
 
 The clock ports have no port buffer. ``clk`` and ``axi_clk`` are timed as one synchronous pair, so the divider must keep their rising edges aligned at the pins.
 The constraints time the core clock at 666.665 ps, so that two of its cycles equal one ``axi_clk`` cycle exactly (Clocking and budgets, Clocks).
@@ -186,60 +186,60 @@ A tile's registers are its ``clk`` pin's arrival plus the insertion of the tile'
      - Tile registers (ps)
    * - ``clk``, func
      - SS
-     - 473.5 / 502.8 / 552.5
-     - 289.8 to 318.5
-     - 477.9 to 548.4
+     - 475.3 / 495.4 / 522.5
+     - 289.3 to 303.1
+     - 477.3 to 533.1
    * - ``clk``, func
      - TT
-     - 364.0 / 385.7 / 421.3
-     - 220.7 to 242.9
-     - 361.7 to 412.7
+     - 365.6 / 380.6 / 400.2
+     - 218.1 to 230.6
+     - 359.1 to 400.4
    * - ``clk``, func
      - FF
-     - 301.4 / 319.1 / 346.8
-     - 181.2 to 199.4
-     - 294.2 to 336.0
+     - 302.9 / 315.4 / 330.8
+     - 177.3 to 189.5
+     - 290.2 to 326.1
    * - ``axi_clk``, func
      - SS
-     - 484.6 / 494.4 / 506.2
+     - 484.1 / 493.9 / 505.8
      -
      -
    * - ``axi_clk``, func
      - TT
-     - 366.3 / 373.3 / 381.9
+     - 365.7 / 372.8 / 381.3
      -
      -
    * - ``axi_clk``, func
      - FF
-     - 296.7 / 302.2 / 309.0
+     - 296.1 / 301.6 / 308.2
      -
      -
    * - ``scan_clk``, shift
      - SS
-     - 513.5 / 543.1 / 594.4
-     - 329.9 to 360.3
-     - 518.0 to 590.3
+     - 515.0 / 535.9 / 564.0
+     - 329.0 to 344.6
+     - 517.0 to 574.6
    * - ``scan_clk``, shift
      - TT
-     - 394.7 / 416.5 / 453.4
-     - 251.4 to 275.1
-     - 392.4 to 444.8
+     - 396.1 / 411.5 / 432.1
+     - 248.6 to 262.5
+     - 389.6 to 432.3
    * - ``scan_clk``, shift
      - FF
-     - 327.2 / 344.9 / 373.7
-     - 207.1 to 226.3
-     - 320.0 to 362.9
+     - 328.6 / 341.2 / 357.6
+     - 202.9 to 216.3
+     - 315.9 to 352.9
 
 The top has 4,833 registers on ``clk`` and 346 on ``axi_clk``, spare flops included, and all 5,179 are on ``scan_clk`` in shift.
-Every tile has at least one delay cell ahead of its ``clk`` pin, and tiles 2, 6 and 7 have two or three, from the step that balances the tiles against the spine, so their pins come about 17 ps after those of the others at SS.
-The top's latest registers are the transmitters', which are clocked one delay cell late on purpose (Top floorplan, Clock tree).
+Every tile has one delay cell ahead of its ``clk`` pin and tiles 2 and 6 have two, from the step that balances the tiles against the spine, so their pins come about 13 ps after those of the others at SS.
+Five of the transmitters' 71 leaf nets of the clock tree carry one more delay cell, where their registers stay within 15 ps after the mean (Top floorplan, Clock tree).
 The tile's views give 188.0 to 230.1 ps from the pin to its registers at SS, 141.0 to 169.8 ps at TT and 112.9 to 136.6 ps at FF at these slews.
 
-The ``axi_clk`` registers come 8.4 ps ahead of the ``clk`` registers at SS and 16.9 ps ahead at FF, because the balance of the two trees is made at SS alone (Open items).
+The ``axi_clk`` registers come 1.5 ps ahead of the ``clk`` registers at SS and 13.8 ps ahead at FF, because the balance of the two trees is made at SS alone (Open items).
 In release 1.0, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moved later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load. That was not measured again since.
 The sign-off derates of 5%, early and late, leave the means within 1 ps and widen each register's window by about a tenth of its arrival.
 
-``make clock-insertion`` makes the table and reads each clock pin's load in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-36) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
+``make clock-insertion`` makes the table and reads each clock pin's load in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-37) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
 On the layout of release 1.0 it gives that release's table to within 0.3 ps.
 
 Resets
@@ -443,7 +443,7 @@ Open items
 ----------
 
 * Margins are thin. In sign-off the top meets setup by 11.0 ps and hold by 6.4 ps (``shift`` at FF), and the tile by 5.3 and 7.7 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
-* At FF the register domain's mean arrival is 16.9 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 8.4 ps ahead (within the flow's 20 ps tolerance).
+* At FF the register domain's mean arrival is 13.8 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 1.5 ps ahead.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
 * Three mutants survive the testbench, two at the top and one in the tile (Verification).

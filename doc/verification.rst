@@ -231,7 +231,7 @@ The simulator times are the wall time of each run with ``make bench``, which com
      - 30.3 to 31.3 s in three passes
      - about 10.7 s of wall time
 
-Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.3's ``make signoff`` at commit ``d783e1d`` (``runs/make_signoff.rst``), with this testbench.
+Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.3's ``make signoff`` at commit ``71d1e83`` (``runs/make_signoff.rst``), with this testbench.
 
 .. list-table::
    :header-rows: 1

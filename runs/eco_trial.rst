@@ -3,7 +3,7 @@ Metal-only ECO trial at both levels
 
 Both levels carry spare groups, and the top's ``ID[7:0]`` comes from a pair of ties for each bit (specification, Spare cells).
 We tried one change on the spare cells of each level's final layout to show that the base layers take it on metal alone.
-The figures below are from ``make eco-trial`` in the clean clone of release 1.3 (commit ``d783e1d``), on that release's layouts (tile-16 at +10.2 / +5.1 ps in the flow, top-36 at +9.3 / +5.6 ps).
+The figures below are from ``make eco-trial`` on release 1.3's layouts (commit ``71d1e83``: tile-16 at +10.2 / +5.1 ps in the flow, top-37 at +7.9 / +4.7 ps), in the working build, whose layouts are those of the release run DEF for DEF. On top-36, in the clean clone of ``d783e1d``, the trial gave the same outcome.
 The target was first written and run five times on the layouts of ``f051bae`` (tile) and ``8268958`` (top), with the same outcome.
 
 ``make eco-trial`` (``scripts/eco_trial.mk``) copies each level's ``final.odb`` and ``final.spef`` into ``build/eco_trial/LEVEL/``, makes the edit and its route in one layout session (``scripts/eco_trial.tcl``), merges the GDS as the flow does, and writes a sign-off configuration for the trial.
@@ -45,23 +45,23 @@ Results
      - ``_13912_`` 2.18 to 5.85, tie net 6.17 to 5.11, new nets 0.50 and 4.30
      - 0.27 to 0.54
    * - Detailed route (s)
-     - 1.4
+     - 0.6
      - 1.1
    * - Router violations, ``check_drc``, antennas
      - 0, 0, 0
      - 0, 0, 0
    * - Changed path, setup at SS before and after (ps)
      - 95.6 to 67.1 (at ``D``)
-     - 619.0 to 618.6 (at ``_21612_/Y``)
+     - 621.6 to 621.3 (at ``_21612_/Y``)
    * - Changed path, hold at FF before and after (ps)
      - 36.3 to 47.4
-     - 87.2 to 91.0
+     - 88.5 to 92.3
    * - Worst setup / hold of the level (ps)
      - 10.2 / 5.1, unchanged
-     - 9.3 / 5.6, unchanged
+     - 7.9 / 4.7, unchanged
    * - Frozen check
-     - PASS, 51 s
-     - PASS, 75 s
+     - PASS, 45 s
+     - PASS, 64 s
    * - cells_added, removed, resized, moved
      - 0, 0, 0, 0
      - 0, 0, 0, 0
@@ -69,27 +69,27 @@ Results
      - 4
      - 1
    * - Layout session
-     - 12 s
+     - 5 s
      - 8 s
 
 Slack is the layout tool's own from its extraction of the trial, at the register's ``D`` in the tile and at the read mux output at the top.
 The pair costs the tile's path 28.5 ps at SS: two inverters, the driver's larger load on the longer net, less a slightly shorter setup time at the register.
 At the top a tie drives no timed path, so the slack is that of the ``axi_clk`` path from the register block through the mux into ``s_axi_rdata[1]``.
 The router rerouted only the edited nets (``nets_rerouted`` equals the count of edited nets at both levels), so no neighbour or clock wire moved.
-The whole ``make eco-trial`` took 3 minutes 37 seconds, most of it in the three frozen checks.
+The whole ``make eco-trial`` took about 3.5 minutes, most of it in the three frozen checks.
 
 .. code-block:: text
 
    eco-trial: g_port[3].u_port.queue_word0[20]$_DFF_P_, D on _13912_, spare_g13 2.0 um away
    eco-trial: spare_g13_INVx2_0 and spare_g13_INVx2_1 between _13912_ and D
-   ECO TRIAL level cfg_tile route_s 1.4 drc_route 0 drc_check 0 antennas 0 setup_wns_ps 10.2 hold_wns_ps 5.1
-   PASS  frozen       2 of 2 items passed, 51 s
+   ECO TRIAL level cfg_tile route_s 0.6 drc_route 0 drc_check 0 antennas 0 setup_wns_ps 10.2 hold_wns_ps 5.1
+   PASS  frozen       2 of 2 items passed, 45 s
            pass base_layers: 0 changes
            pass placement: 0 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
    eco-trial: ID[7:0] from 0x01 to 0x03, bit 1 on u_registers.u_revision.g_bit[1].u_high
-   ECO TRIAL level cfg_top route_s 1.1 drc_route 0 drc_check 0 antennas 0 setup_wns_ps 9.3 hold_wns_ps 5.6
-   PASS  frozen       2 of 2 items passed, 75 s
+   ECO TRIAL level cfg_top route_s 1.1 drc_route 0 drc_check 0 antennas 0 setup_wns_ps 7.9 hold_wns_ps 4.7
+   PASS  frozen       2 of 2 items passed, 64 s
            pass base_layers: 0 changes
            pass placement: 0 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=1
@@ -101,7 +101,7 @@ The tile's target also writes a DEF with one spare that the trial left alone (``
 
 .. code-block:: text
 
-   FAIL  frozen       0 of 2 items passed, 49 s
+   FAIL  frozen       0 of 2 items passed, 44 s
            fail base_layers: 2 changes: spare_g00_INVx2_0 (INVx2_ASAP7_75t_L gone from 8.856 8.37 MX), spare_g00_INVx2_0 (INVx2_ASAP7_75t_L new at 8.91 8.37 MX)
            fail placement: 1 changes: spare_g00_INVx2_0 (was 8.856 8.37 MX, is 8.91 8.37 MX)
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=1 nets_rerouted=4
@@ -122,6 +122,6 @@ What failed or was not checked
 
 * The first configuration started from ``final.odb`` and the check could not run: sign-off's OpenROAD refuses the layout tool's database (``Error: incompatible database schema revision 0.139 > 0.129``). The start is therefore the level's ``final.def``, which the final stage writes from the same database.
 * Only the frozen check ran on the trials. Sign-off's routing, DRC, LVS, antenna and slack checks were not run, so the DRC and antenna counts above are the router's own and the slack is the flow's extraction.
-* The trial GDS files were merged (117 and 183 cells) but not run through the decks.
+* The trial GDS files were merged (117 and 188 cells) but not run through the decks.
 * No equivalence run was made on the trial netlists. At the top the change lives only on the copy, so there is no patch of ``cfg_revision`` in ``eco/`` and the testbench still expects 0x01.
 * A removed fill cell was not tried as a bad case, only the moved spare.

@@ -578,3 +578,14 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 5,195
      - ``spares.rst``
+   * - top-37
+     - top
+     - ``71d1e83``
+     - final
+     - 7.9
+     - 0.0
+     - 4.7
+     - 0
+     - 0
+     - 5,254
+     - ``spares.rst``

@@ -51,7 +51,7 @@ Tile
      - 6,120
 
    * - tile-16
-     - ``9ad4671``, release 1.3
+     - ``9ad4671``, release 1.3 (unchanged at ``71d1e83``)
      - each spare flop takes the nearest scan flop's enable, and the stage repairs its new nets
      - 10.2 / 5.1
      - 65.61%
@@ -138,16 +138,23 @@ Top
 * top-33. On the legal placement the groups move no cell more than 1.0 um, the placement is top-29's, and the top closes in the flow. The spare flops join a leaf of their own clock at most 50.4 um from its register. Sign-off read +7.9 ps of setup and +5.4 ps of hold (``--only structure,placement,electrical,slack``), and flat timing +4.1 / +5.9 ps.
 
    * - top-36
-     - ``9ad4671``, release 1.3
+     - ``9ad4671``
      - each spare flop takes the nearest scan flop's enable, and the stage repairs its new nets
      - not read
      - 9.3 / 5.6
      - 5,195
+   * - top-37
+     - ``71d1e83``, release 1.3
+     - the transmitters' delay cells ``BUFx12f``, only on leaves that stay within 15 ps after the mean arrival
+     - not read, 0.1
+     - 7.9 / 4.7
+     - 5,254
 
 * top-33's floorplan check failed the chain balance: the northern spares had all joined the last chain, which grew to 395 flops against 363 to 370 for the others.
 * top-34. With the chains balanced (366 to 370 flops), the ECO stalled at -2.7 ps and its swaps for setup ended at -0.6 ps, on the path from ``u_skid.head_data`` through the write check to ``u_transmitter7.link_data``. The launching register was clocked at 538.7 ps and the capturing one at 458.5 ps, with 28.9 ps of common path, as in release 1.2 (553.6 and 475.3 ps in top-26). The paths out of the transmitters had 28.9 ps of setup to spare, and those into them 39.4 ps of hold at FF.
 * top-35. One ``BUFx4`` LVT cell on each of the 70 leaf nets of the transmitters' registers. The top then met setup by 11.9 ps and hold by 4.2 ps in the flow.
 
-* top-36. Sign-off's electrical check on top-35 found 17 pins over the 320 ps transition limit, the worst 0.67 ns at the ``SE`` pins of ``spare_g47``'s flops in the north of the spine, which had taken the scan enable net of their chain predecessor, up to 60 um away. The spare flops now take the enable of the nearest scan flop, and the spares stage repairs the nets it made (91 buffers on 21 nets at the top) before legalizing. This is release 1.3's top, and sign-off reads +3.1 ps of setup and +8.5 ps of hold (``--only slack,electrical``), the worst setup on the input ``pe_write_ready[25]`` into tile 3.
+* top-36. Sign-off's electrical check on top-35 found 17 pins over the 320 ps transition limit, the worst 0.67 ns at the ``SE`` pins of ``spare_g47``'s flops in the north of the spine, which had taken the scan enable net of their chain predecessor, up to 60 um away. The spare flops now take the enable of the nearest scan flop, and the spares stage repairs the nets it made (91 buffers on 21 nets at the top) before legalizing. Sign-off read +3.1 ps of setup and +8.5 ps of hold (``--only slack,electrical``), the worst setup on the input ``pe_write_ready[25]`` into tile 3.
+* top-37. The first ``make signoff`` of release 1.3, from a clean clone of ``d783e1d`` with top-36, failed two steps: sign-off's clocks check (``port_skew/func/SS/clk: 0.035362 ns (at most 0.033333), u_transmitter7.link_data[63]$_DFFE_PP_/CLK at 0.563, mean 0.5276; 4 of 1164 port registers over``) and the layout check's clock transition (88.3 ps at SS at the transmitters, behind the ``BUFx4`` delay cells). Every other check passed. The delay cells are now ``BUFx12f`` and go only on leaves whose latest register stays within 15 ps after the mean arrival, 5 of 71. Sign-off reads +6.3 ps of setup and +2.4 ps of hold (``--only slack,electrical``), flat timing +8.8 / +3.8 ps, and the clock transition is at most 54.6 ps. This is release 1.3's top.
 
 The spares stage at the top puts 48 groups along the spine and 22 in the edge strips (1,066 cells, 120.7 um2), six of them with a flop on the register clock.
