@@ -10,7 +10,7 @@ The layout scripts are in ``flow/cfg_tile`` and ``flow/lib``, and ``make final-c
    :width: 220
    :alt: Routed cfg_tile
 
-The picture shows the routed tile of run tile-11, PE ports to the left, and ``make doc-images`` draws it again from the build.
+The picture shows the routed tile of run tile-16, PE ports to the left, and ``make doc-images`` draws it again from the build.
 
 Size
 ----

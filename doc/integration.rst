@@ -140,7 +140,7 @@ The supply pins of ``cfg_top`` are the pieces of each net's M9 straps under its 
 No supply pin lies elsewhere, so the chip's bumps must land on these pieces.
 The tiles take their supply from the top's M7 straps on their M6 pins, and the grid of both levels is tabled in the power note (Power grid and bumps, Grid).
 
-The release-1.2 run (``make signoff`` at commit ``3755d8a``) gave 214.8 mW for the whole cluster at TT in the peak window of the workload, and a static drop of at most 0.93% at peak power, within the top's share of 1.9%.
+The release-1.3 run (``make signoff`` at commit ``71d1e83``) gave 218.0 mW for the whole cluster at TT in the peak window of the workload, and a static drop of at most 1.02% at peak power, within the top's share of 1.9%.
 The limit for both levels together is 3% per rail at 1.25 times peak power (Power grid and bumps, IR budget).
 
 Clocks
@@ -442,8 +442,8 @@ Capture is not a mode of sign-off's configuration. It is timed at SS and FF by t
 Open items
 ----------
 
-* Margins are thin. In sign-off the top meets setup by 11.0 ps and hold by 6.4 ps (``shift`` at FF), and the tile by 5.3 and 7.7 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
+* Margins are thin. In sign-off the top meets setup by 6.3 ps and hold by 2.4 ps (``shift`` at FF), and the tile by 8.4 and 6.3 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
 * At FF the register domain's mean arrival is 13.8 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 1.5 ps ahead.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
-* Three mutants survive the testbench, two at the top and one in the tile (Verification).
+* Four mutants survive the testbench, two at the top and two in the tile, one of them new in release 1.3's draw (Verification).

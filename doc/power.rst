@@ -30,7 +30,13 @@ The plan put most of the 27 mW in the clock pins of 9,000 flops and in the 73 ou
    * - 1.2, ``3755d8a``
      - 23.06
      - 214.8
-     - release 1.2's ``make signoff`` (``runs/make_signoff.rst``)
+     - release 1.2's ``make signoff``
+   * - 1.3, ``71d1e83``
+     - 23.35
+     - 218.0
+     - release 1.3's ``make signoff`` (``runs/make_signoff.rst``)
+
+Release 1.3 adds the spare cells (Spare cells below). The tile's 64 spare flops draw 0.12 mW of clock pin power, and the rest of the tile's 0.29 mW rise was not split out. The spine's own cells draw 31.4 mW at the per-instance report's timer, 0.9 mW more than in release 1.2, with its 96 spare flops clocked among them.
 
 Release 1.2 changed only the top, and its tile is release 1.1's, DEF for DEF.
 In sign-off the spine's own cells draw 30.3 mW of the cluster's 214.8 mW, 2.0 mW more than in release 1.1, with the held beat's 514 flops, its select and the write check added (specification, Held beat). The top's power was not split by unit.
@@ -484,7 +490,7 @@ The activity run is repeated only when the content of the netlist, the testbench
 Static drop is linear in current, so the analysis runs at peak power and every drop is scaled by 1.25. The tile's own drop is its sign-off figure, scaled the same way, and is added to the top's drop at that instance.
 ``make ir-report-cases`` shows the report failing with tiles at 100 mW, without the tile's sign-off report, with an empty activity file, with an activity file whose instances the design lacks, and with an activity simulated on another netlist.
 
-The release-1.2 run (``make signoff`` at commit ``3755d8a``, ``runs/make_signoff.rst``) gave, with each tile at 23.06 mW and the spine's cells at 30.5 mW, both at TT in the peak window:
+The release-1.3 run (``make signoff`` at commit ``71d1e83``, ``runs/make_signoff.rst``) gave, with each tile at 23.35 mW and the spine's cells at 31.4 mW, both at TT in the peak window:
 
 .. list-table::
    :header-rows: 1
@@ -496,98 +502,98 @@ The release-1.2 run (``make signoff`` at commit ``3755d8a``, ``runs/make_signoff
      - Sum at 1.25 times peak (%)
    * - ``u_tile0``
      - VDD
-     - 0.740
-     - 0.333
-     - 1.073
+     - 0.749
+     - 0.328
+     - 1.077
    * - ``u_tile0``
      - VSS
-     - 0.843
-     - 0.293
-     - 1.136
+     - 0.841
+     - 0.315
+     - 1.157
    * - ``u_tile1``
      - VDD
-     - 0.668
-     - 0.333
-     - 1.002
+     - 0.669
+     - 0.328
+     - 0.997
    * - ``u_tile1``
      - VSS
-     - 0.578
-     - 0.293
-     - 0.871
+     - 0.582
+     - 0.315
+     - 0.897
    * - ``u_tile2``
      - VDD
-     - 0.663
-     - 0.333
-     - 0.996
+     - 0.682
+     - 0.328
+     - 1.011
    * - ``u_tile2``
      - VSS
-     - 0.605
-     - 0.293
-     - 0.898
+     - 0.624
+     - 0.315
+     - 0.939
    * - ``u_tile3``
      - VDD
-     - 0.909
-     - 0.333
-     - 1.242
+     - 0.942
+     - 0.328
+     - 1.270
    * - ``u_tile3``
      - VSS
-     - 0.585
-     - 0.293
-     - 0.878
+     - 0.610
+     - 0.315
+     - 0.925
    * - ``u_tile4``
      - VDD
      - 1.636
-     - 0.333
-     - 1.969
+     - 0.328
+     - 1.964
    * - ``u_tile4``
      - VSS
-     - 1.358
-     - 0.293
-     - 1.651
+     - 1.353
+     - 0.315
+     - 1.668
    * - ``u_tile5``
      - VDD
-     - 1.212
-     - 0.333
-     - 1.546
+     - 1.224
+     - 0.328
+     - 1.553
    * - ``u_tile5``
      - VSS
-     - 1.363
-     - 0.293
-     - 1.656
+     - 1.371
+     - 0.315
+     - 1.686
    * - ``u_tile6``
      - VDD
-     - 1.279
-     - 0.333
-     - 1.612
+     - 1.315
+     - 0.328
+     - 1.643
    * - ``u_tile6``
      - VSS
-     - 1.374
-     - 0.293
-     - 1.667
+     - 1.410
+     - 0.315
+     - 1.726
    * - ``u_tile7``
      - VDD
-     - 1.222
-     - 0.333
-     - 1.556
+     - 1.267
+     - 0.328
+     - 1.595
    * - ``u_tile7``
      - VSS
-     - 1.724
-     - 0.293
-     - 2.017
+     - 1.774
+     - 0.315
+     - 2.089
    * - spine's own cells
      - VDD
-     - 1.628
+     - 1.625
      - -
-     - 1.628
+     - 1.625
    * - spine's own cells
      - VSS
-     - 1.521
+     - 1.678
      - -
-     - 1.521
+     - 1.678
 
-Every row is within the 3% per rail. The worst is ``u_tile7`` on VSS at 2.017%, at the die's north-east corner.
+Every row is within the 3% per rail. The worst is ``u_tile7`` on VSS at 2.089%, at the die's north-east corner.
 The committed excerpt of the report is ``runs/ir_instances.txt``.
 
 The worst drops lie along the die's east edge, most at its corners. The last bump column stands 50 um from that edge, and the first 25 um from the west edge.
-Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.91% on VDD and 0.93% on VSS at peak power in the release-1.2 run, both in the east edge strip (beside ``u_tile4`` and ``u_tile7``), against the top's share of 1.9%.
+Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.95% on VDD and 1.02% on VSS at peak power in the release-1.3 run, both in the east edge strip (beside ``u_tile6`` and ``u_tile7``), against the top's share of 1.9%.
 An earlier grid with M5 and M6 at a 10.8 um pitch dropped 2.7% at the plan's 27 mW a tile, nearly all of it in the rails on their way to the M5 straps, which set the M5 pitch at 2.16 um.

@@ -266,7 +266,7 @@ The edge strips at the top hold port buffers only, so their groups are small: tw
 * Flow. The spares are placed by a stage of their own, ``spares``, between placement and the clock tree (``flow/cfg_tile/spares.tcl``, ``flow/cfg_top/spares.tcl``). It finds the core, the spine and the strips by query, puts each group at its place, links each spare flop into the chain behind the nearest scan flop of a chain still short of the balanced length, with the scan enable of the nearest scan flop, repairs the nets that it made, and lets the legalizer fit the groups into the placed design. The spares are then fixed, and the gates, ties and tie nets are kept from repair. The flops are kept from repair once the tree is built, since the tree builder must be free to connect them.
   Repair, the clock tree and the ECO stages therefore never move, resize, buffer or remove a spare, and a rebuild gives the same names and places (``spare_gNN_CELL_k``), by which an ECO addresses them.
   The floorplan check's spacing figure leaves the spares out of the logic cells it measures. Utilization, scan, power and the cell counts of the sign-off reports include them.
-* Cost. The tile's groups take 73 um2 (608 cells), 1.2% of its cells, and raise its final utilization from 64.7% to about 65.6%, inside the floorplan check's band of 62% to 66% with about 0.4 points left. Should a rebuild leave the band, the tile drops to three columns (about 21 um to the farthest point), which saves 18 um2. The top's groups take about 125 um2, 2.4% of its own cells.
+* Cost. The tile's groups take 72.8 um2 (608 cells), 1.2% of its cells, and with the repairs around them raise its final utilization from 64.7% to 65.6%, inside the floorplan check's band of 62% to 66% with about 0.4 points left. Should a rebuild leave the band, the tile drops to three columns (about 21 um to the farthest point), which saves 18 um2. The top's groups take 120.7 um2 (1,066 cells), 2.3% of its own cells.
 
 Metal revision. ``ID[7:0]`` is the metal revision (``0x01``). Each bit comes from a wrapper (``cfg_revision``) that holds a ``TIEHIx1`` and a ``TIELOx1`` side by side, with the bit wired to one of them, so a change of metal alone can set either value.
 The read logic used to fold the ``ID`` value into its gates, so no metal change could set it.

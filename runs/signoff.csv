@@ -5,34 +5,34 @@ cfg_tile,bench_peak_end_ns,4387
 cfg_tile,bench_peak_start_ns,765
 cfg_tile,bench_peak_writes_per_port_cycle,0.9938
 cfg_tile,bench_reload_cycles,194
-cfg_tile,cell_area_um2,6068.82
+cfg_tile,cell_area_um2,6158.93
 cfg_tile,core_area_um2,9455.89
 cfg_tile,die_area_um2,9894.06
 cfg_tile,excepted_endpoints,0
 cfg_tile,exceptions,2
-cfg_tile,hold_slack_ns,0.007739
+cfg_tile,hold_slack_ns,0.006273
 cfg_tile,period_ns,0.666665
-cfg_tile,power_mw,23.0595
-cfg_tile,setup_slack_ns,0.005282
+cfg_tile,power_mw,23.3516
+cfg_tile,setup_slack_ns,0.008389
 cfg_tile,synth_cells,22618
-cfg_tile,timed_endpoints,49076
-cfg_tile,wire_length_um,181639
+cfg_tile,timed_endpoints,49204
+cfg_tile,wire_length_um,182563
 cfg_top,bench_commit_cycles,6
 cfg_top,bench_peak_complement_fraction,1
 cfg_top,bench_peak_end_ns,4387
 cfg_top,bench_peak_start_ns,765
 cfg_top,bench_peak_writes_per_port_cycle,0.9938
 cfg_top,bench_reload_cycles,194
-cfg_top,cell_area_um2,5147.92
+cfg_top,cell_area_um2,5254.25
 cfg_top,core_area_um2,111201
 cfg_top,die_area_um2,112212
 cfg_top,excepted_endpoints,10
 cfg_top,exceptions,11
-cfg_top,hold_slack_ns,0.006385
+cfg_top,hold_slack_ns,0.002396
 cfg_top,max_delays_ns,1.8
 cfg_top,period_ns,0.666665
-cfg_top,power_mw,214.769
-cfg_top,setup_slack_ns,0.010958
-cfg_top,synth_cells,18978
-cfg_top,timed_endpoints,33292
-cfg_top,wire_length_um,445908
+cfg_top,power_mw,217.951
+cfg_top,setup_slack_ns,0.006279
+cfg_top,synth_cells,19045
+cfg_top,timed_endpoints,33484
+cfg_top,wire_length_um,451970
