@@ -1,3 +1,66 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``71d1e83``.
+``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step in 4,180 s (``runs/make_signoff.rst``).
+A first ``make signoff`` from a clean clone of ``d783e1d`` had failed two steps in 4,860 s, both at the delay cells on the transmitters' clock: sign-off's clocks check (a transmitter 35.4 ps after the mean arrival, limit 33.3 ps) and the layout check's clock transition (88.3 ps at SS, limit 60 ps). Every other step of that run passed. The fix is in ``runs/spares.rst`` (top-37).
+In the same clone and build, ``signoff run signoff/cfg_tile.toml --release`` and then ``signoff run signoff/cfg_top.toml --release`` ran whole, each into a folder of its own (``--out build/release/LEVEL``).
+The record check compared each with the ``runs/signoff.csv`` that the ``make signoff`` run had just renewed.
+The layouts are runs tile-16 and top-37 (``runs/spares.rst``), DEF for DEF, and ``make eco-trial`` on these layouts gave the figures of ``runs/eco_trial.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Not applicable
+     - Time
+   * - ``cfg_tile``
+     - SIGNOFF PASS
+     - 29
+     - frozen, macros, antenna, levels, faults
+     - 561 s
+   * - ``cfg_top``
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 3,049 s
+
+The last lines of each run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 255 s
+   PASS  power        3 of 3 items passed, 492 s
+   PASS  ir           2 of 2 items passed, 559 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cfg_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+   PASS  slack        36 of 36 items passed, 129 s
+   PASS  mutants      2 of 2 items passed, 689 s
+   PASS  drc          3 of 3 items passed, 998 s
+   PASS  clocks       13 of 13 items passed, 3040 s
+   PASS  sdc          22 of 22 items passed, 3047 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfg_top: 31 passed; not applicable: frozen, antenna, faults
+
+The tile's run passes one check more than release 1.2's: ``rebuilt``, which holds the committed spare list equal to the one that ``make views`` wrote.
+
+What the release runs left out or estimated, from their notes:
+
+* DRC ran on 36 of the tile's 117 windows of 10 um and on 230 of the top's 1,150, as the command does for a large die, and the markers of the rules that stock blocks break too (24,783 at the tile, 318,789 at the top) are not judged.
+* The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted, and the tiles were traced to their pins, not inside.
+* At the top, 88 of the 21,540 compare points of the equivalence check (the CRC's state) rest on 20,000 random cycles rather than a proof.
+* Power comes from a run without cell delays, so glitch power is left out, and each tile counts at the 23.35 mW of its own run.
+* The tiles are timed at the top by their Liberty views, not flat. Flat timing is the project's own ``make flat-timing``, which passed in the ``make signoff`` run.
+* One set of RC rules serves every corner.
+* Two mutants were set aside at the tile without proof, since they change only a clock gate's test pin. Two mutants survive at the top and two at the tile, within the bars; one of the tile's is new in this release's draw (verification note, Results).
+* The frozen check is not applicable to the release configurations, which freeze nothing. It ran on the metal-only trials of ``make eco-trial`` (``runs/eco_trial.rst``).
+
 Release 1.2
 ===========
 
