@@ -290,3 +290,100 @@ The tiles are unchanged, and so are the outlines, die and channels of release 1.
 
 Release 1.3 reopened the top's RTL for the revision wrapper alone (Spare cells), and the change stands in the review table (Design review, Spare cell review and Changes after the freeze).
 The spares fit both levels inside their outlines, so the outlines, die and channels of release 1.1 stand.
+
+Metal revision 0x02
+-------------------
+
+From metal revision 0x02 on, ``DESC_PUSH`` is refused, with SLVERR, ``ERROR.PUSH_REFUSED`` set and nothing queued, when ``DESC_BEATS`` is below 10, in place of the rule for 0.
+Such a descriptor cannot hold an image, since the smallest image has 10 beats (header, eight dictionary beats, no token beat, trailer), and today it is fetched only to end in ``ERROR.HEADER_BAD``.
+``ID`` reads ``32'h4346_4702``. Nothing else changes: ports, port timing, every other register and field, the image format, the resets and every outcome of the interface's table of requests that meet.
+
+The change sits in the register block's refusal, a few gates of control, so it is made on release 1.3's base layers with spare cells and metal alone, and the base masks stand.
+Release 1.3's RTL and layout scripts stay as they are and still rebuild its layouts. The RTL, testbench and model changes are patches in ``eco/``, which ``make`` applies to a copy of the project, and the layout change is a script on the top's routed database (``eco/cfg_top_eco.tcl``).
+
+Gates in release 1.3's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read these from release 1.3's routed top (top-37). ``DESC_BEATS`` is held in 16 ``SDFHx1`` flops, ``u_registers.desc_beats[15:0]``, which give only ``QN``, so its zero test is an AND of inverted bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs
+     - Output
+   * - ``_21117_``
+     - ``AND4x1``
+     - ``QN`` of bits 7 to 4 (bit 4 through ``rebuffer12737``)
+     - ``_06206_``, bits 7:4 zero
+   * - ``_21118_``
+     - ``AND5x1``
+     - ``_06206_`` (A), ``QN`` of bit 3 (``_00118_``, B), bit 2 (``_00117_``, C), bit 0 (``_00115_``, D), bit 1 through ``rebuffer12736`` (``net12736``, E)
+     - ``_06207_``, bits 7:0 zero
+   * - ``_21119_``, ``_21120_``
+     - ``AND4x1``
+     - ``QN`` of bits 11 to 8 and 15 to 12
+     - ``_06208_``, ``_06209_``
+   * - ``_21122_``
+     - ``AO331x1``
+     - the full queue's compare, ``_06207_ & _06208_ & _06209_``, and ``QN`` of the link reset's flop (``READY`` low)
+     - ``_06211_``, the refusal's condition
+
+``_06211_`` passes the inverter ``_21124_`` into the push decode (``_21334_``, ``_21125_``), which gives the queue's write, the response and the flag. ``_06207_`` has no other load, so a new function on it changes the refusal and nothing else.
+
+Bits 3:0 are below 10 exactly when not (bit 3 and (bit 1 or bit 2)), which is one ``OAI21`` of the true bits. The descriptor queue's entries already take bits 1, 2 and 3 in true polarity from the inverters ``_21342_`` (``_06433_``), ``_21344_`` (``_06435_``) and ``_21346_`` (``_06437_``). So the change needs one spare cell:
+
+* The ``OAI21x1`` of spare group ``g00`` (south band, beside the register block), ``spare_g00_OAI21x1_0``, takes ``_06433_`` on A1, ``_06435_`` on A2 and ``_06437_`` on B, in place of its tie net ``spare_g00_TIELOx1_1_net``, and drives a new net ``eco_desc_beats_3_0_below_10``. It is the unused ``OAI21x1`` with the least total distance to the four gates it joins (about 54 um, against about 64 um for group ``g01``'s).
+* Pins B, C, D and E of ``_21118_`` leave ``_00118_``, ``_00117_``, ``_00115_`` and ``net12736`` for the new net, so ``_06207_`` becomes "bits 7:0 below 10" and the AO331's middle term "``DESC_BEATS`` below 10".
+
+The revision ties move as well: bit 0's net ``_06686_`` leaves ``g_bit[0].u_high`` for ``g_bit[0].u_low``, bit 1's net ``_06699_`` leaves ``g_bit[1].u_low`` for ``g_bit[1].u_high``, and each tie that is left open takes the other's open net. The wrapper's assignment becomes ``{low[7:2], high[1], low[0]}``.
+
+Twelve connections change, and eleven nets are rerouted: the four register nets that lose a load, the three true nets and the tie net, the new net, and the two bit nets of ``ID``. The two open tie nets carry no wire. We estimate the new wire from the cells' places (Manhattan, centre to centre):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+     - Estimated new wire (um)
+   * - ``eco_desc_beats_3_0_below_10``
+     - new, ``spare_g00_OAI21x1_0`` to ``_21118_``
+     - 13
+   * - ``_06433_``
+     - gains the spare's A1, 8 um west and 7 um south of ``_21342_``
+     - 15
+   * - ``_06435_``
+     - gains A2, from ``_21344_``
+     - 13
+   * - ``_06437_``
+     - gains B, from ``_21346_``
+     - 12
+   * - ``_00115_``, ``_00117_``, ``_00118_``, ``net12736``
+     - each loses ``_21118_``
+     - none, a few um less
+   * - ``_06686_``, ``_06699_``
+     - move to the neighbouring tie (0.2 um away)
+     - under 1
+
+Timing
+~~~~~~
+
+The new path runs in ``axi_clk`` (1,333.3 ps) from ``desc_beats[3:1]`` through ``rebuffer12736`` or the register's ``QN``, an inverter, the spare ``OAI21``, ``_21118_`` and the refusal into the queue's entry registers, ``s_axi_bresp`` and ``ERROR``.
+It gains an inverter and an ``OAI21`` with about 15 um of wire each, which we estimate at 100 ps at most at SS with the flow's 20 ps of setup uncertainty and 5% derate.
+The worst path through ``_21118_`` has 557 ps of setup slack in release 1.3 (the flow's own extraction at SS), so it keeps over 450 ps.
+Hold at FF can only grow on the new path, since every path through ``_21118_`` gains two gates, and the path through ``_21118_`` starts with 101 ps of hold slack.
+The register nets that lose a load also feed the descriptor queue, the register's own hold logic and, at ``desc_beats[0]``, the scan input of the next flop of its chain. They lose a pin and a few um of wire, so their loads' hold at FF falls by at most about 1 ps, against at least 35 ps of hold slack today (the scan input in ``shift``).
+In ``shift`` the changed gates are off the path, since every flop takes its scan input, and the scan chains, scan enables and clocks are not touched.
+Reset is unchanged: ``DESC_BEATS`` clears to 0 on a register reset, so every push after a reset is refused until ``DESC_BEATS`` is written with 10 or more, as the rule asks. The ties have no state.
+
+Targets
+~~~~~~~
+
+* No cell is added, removed, moved or resized, and no placement command runs.
+* Eleven nets are rerouted, on the flow's signal layers, and the base layers, placement, pins, outline and clock tree stay as they are (sign-off's frozen check against release 1.3's final top).
+* The router finds no violation and no antenna, and every touched net is routed.
+* Setup and hold, in every mode and corner, stay met at the top and in flat timing, and every other target of release 1.3 holds on the changed top.
+* The netlist after the change is equal to the patched RTL, in our own equivalence check and in sign-off's.
+
+Should the spares within reach not build a later change on metal alone, that is a fault of the base, and it is recorded as such, not mended by adding a cell.
