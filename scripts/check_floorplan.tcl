@@ -596,6 +596,19 @@ if {"spares" in $groups && $stage ne "final"} {
       && [string match TIELO* [[$driver getMaster] getName]]}
   }
 
+  # Spares that a metal-only change used, from its list of changed connections (pin,net_before,net_after)
+  set used_pins {}
+  if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set file [open $::env(CHECK_SPARES_USED)]
+    gets $file
+    while {[gets $file line] >= 0} {
+      lassign [split $line ,] pin before after
+      if {[string match spare_g* $pin]} { dict set used_pins $pin $after }
+    }
+    close $file
+  }
+  set used_insts [lsort -unique [lmap pin [dict keys $used_pins] { lindex [split $pin /] 0 }]]
+
   set problems {}
   dict for {group members} $spare_groups {
     set contents [expr {$group in $strip_groups ? "::block::spare_strip_contents" : "::flow::spare_contents"}]
@@ -628,13 +641,23 @@ if {"spares" in $groups && $stage ne "final"} {
       } else {
         set inputs [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
       }
-      foreach iterm $inputs {
-        if {![tied_low $iterm $group]} { lappend problems "$name/[[$iterm getMTerm] getName] off the low ties of $group" }
+      foreach iterm [$inst getITerms] {
+        set pin $name/[[$iterm getMTerm] getName]
+        if {[dict exists $used_pins $pin]} {
+          set net [$iterm getNet]
+          set on [expr {$net eq "NULL" ? "" : [$net getName]}]
+          if {$on ne [dict get $used_pins $pin]} { lappend problems "$pin on '$on', where the change put it on '[dict get $used_pins $pin]'" }
+        } elseif {$iterm in $inputs && ![tied_low $iterm $group]} {
+          lappend problems "$pin off the low ties of $group"
+        }
       }
     }
   }
+  foreach inst $used_insts {
+    if {[$block findInst $inst] eq "NULL"} { lappend problems "the change used $inst, which is not in the layout" }
+  }
   item spares/intact [expr {[dict size $spare_groups] && ![llength $problems]}] \
-    "[dict size $spare_groups] groups checked for contents, fixed places, low ties and clocks, [llength $problems] faults [lrange $problems 0 2]"
+    "[dict size $spare_groups] groups checked for contents, fixed places, low ties and clocks, [llength $used_insts] used by a change ([join $used_insts {, }]) with [dict size $used_pins] pins as listed, [llength $problems] faults [lrange $problems 0 2]"
 
   # Revision ties at the top: each bit's used tie drives the ID read logic, and its open twin lies beside it
   if {$block_name eq "cfg_top"} {
@@ -681,6 +704,9 @@ if {"spares" in $groups && $stage ne "final"} {
       } elseif {$high_loads > 0} {
         set value [expr {$value | (1 << $bit)}]
       }
+    }
+    if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) ne "" && $value != $::env(CHECK_REVISION)} {
+      lappend problems [format "reading 0x%02X, not %s" $value $::env(CHECK_REVISION)]
     }
     item spares/revision [expr {[dict size $bits] == $revision_bits && ![llength $problems]}] [format \
       "%d bits reading 0x%02X, one tie of each used and one open, at most %.3f um apart, %d faults %s" \

@@ -34,10 +34,14 @@ check-floorplan-cfg_tile:
 CHECK_TILE_SCAN = CHECK_TILE_DEF=$(firstword $(wildcard $(BUILD)/cfg_tile/flow/final.def) $(BUILD)/cfg_tile/flow/placed.def) \
                   CHECK_TILE_LEFS="$(CHECK_KIT_LEFS)"
 
+# A metal-only change of the top names its list of changed connections and the revision it sets:
+# CHECK_TOP_CHANGE="CHECK_SPARES_USED=FILE CHECK_REVISION=0xNN"
+CHECK_TOP_CHANGE ?=
+
 check-floorplan-cfg_top: SHELL := /bin/bash
 check-floorplan-cfg_top:
 	$(call check_floorplan,cfg_top,placed,$(BUILD)/cfg_top/flow/placed.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN))
-	$(if $(wildcard $(BUILD)/cfg_top/flow/final.def),$(call check_floorplan,cfg_top,final,$(BUILD)/cfg_top/flow/final.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN)))
+	$(if $(wildcard $(BUILD)/cfg_top/flow/final.def),$(call check_floorplan,cfg_top,final,$(BUILD)/cfg_top/flow/final.def,$(CHECK_KIT_LEFS) $(CHECK_TILE_LEF),$(CHECK_TILE_LIBS) $(CHECK_TILE_SCAN) $(CHECK_TOP_CHANGE)))
 
 # The spare cases read the tile's setup for the group contents, and stand one large cell in for the tile's logic so
 # that the spares' share stays in its band

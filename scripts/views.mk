@@ -91,9 +91,10 @@ $$(VIEWS_OUT)/$(1)/$(1).lef: $$($(1)_VIEW_ODB) $$($(1)_VIEW_SCRIPTS)
 	@mv $$(VIEWS_WORK)/$(1)/$(1).lef $$@
 
 # The spare cells, and at the top the revision ties, by place for metal changes after the hand-off
-$$(VIEWS_OUT)/$(1)/$(1)_spares.csv: $$($(1)_VIEW_ODB) $$(call view_stamp,scripts/spare_list.tcl)
+# A metal-only change names its list of changed connections in SPARE_CHANGES_LEVEL, and its cells are marked.
+$$(VIEWS_OUT)/$(1)/$(1)_spares.csv: $$($(1)_VIEW_ODB) $$(call view_stamp,scripts/spare_list.tcl) $$(SPARE_CHANGES_$(1))
 	@mkdir -p $$(VIEWS_WORK)/$(1) $$(@D)
-	@SPARE_LAYOUT=$$(call view_layout,$(1),odb) SPARE_LIST=$$(VIEWS_WORK)/$(1)/$$(@F) \
+	@SPARE_LAYOUT=$$(call view_layout,$(1),odb) SPARE_LIST=$$(VIEWS_WORK)/$(1)/$$(@F) SPARE_CHANGES=$$(SPARE_CHANGES_$(1)) \
 	  $$(PNR) -no_init -no_splash -threads $$(THREADS) -exit scripts/spare_list.tcl > $$(VIEWS_WORK)/$(1)/spares.log 2>&1 \
 	  || { tail -n 20 $$(VIEWS_WORK)/$(1)/spares.log; echo "views $(1): spare list failed, see $$(VIEWS_WORK)/$(1)/spares.log"; exit 1; }
 	@mv $$(VIEWS_WORK)/$(1)/$$(@F) $$@
