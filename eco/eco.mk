@@ -37,20 +37,20 @@ eco: eco-source eco-layout
 
 eco-tree:
 	@test -s $(ECO_BASE)/final.odb || { echo "eco: no $(ECO_BASE)/final.odb; route the top first (make final-cfg_top)"; exit 1; }
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/stamps
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/checks $(ECO_FLOW)/images $(ECO_DIR)/stamps
 	@for level in cfg_tile bump; do \
 	  test -e $(ECO_DIR)/$$level || ln -s $(abspath $(BUILD))/$$level $(ECO_DIR)/$$level; \
 	done
 	@for file in $(ECO_BASE)/*; do \
-	  case $$(basename $$file) in final.*|logs|reports|stamps|checks|images) continue;; esac; \
+	  case $$(basename $$file) in final.*|logs|reports|checks|images) continue;; esac; \
 	  ln -sfn $(abspath $(ECO_BASE))/$$(basename $$file) $(ECO_FLOW)/$$(basename $$file); \
 	done
 
-$(ECO_FLOW)/stamps/eco.sha: FORCE | eco-tree
+$(ECO_DIR)/stamps/eco.sha: FORCE | eco-tree
 	@{ sha256sum $(ECO_INPUTS); echo '$(ECO_SESSION)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef &: $(ECO_FLOW)/stamps/eco.sha
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef &: $(ECO_DIR)/stamps/eco.sha
 	@rm -f $(ECO_FLOW)/final.* $(ECO_FLOW)/base.odb $(ECO_FLOW)/base.spef
 	@before=$$(stat -c '%n %Y %s' $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef); \
 	cp $(ECO_BASE)/final.odb $(ECO_FLOW)/base.odb; \
@@ -119,3 +119,26 @@ eco-floorplan-case:
 	  || { cat $(ECO_CASE_DIR)/no_spares.log; echo "eco-floorplan-case: more than the spare item failed"; exit 1; }
 	@grep '^FAIL' $(ECO_CASE_DIR)/no_spares.log
 	@echo "eco-floorplan-case: the used spare missing from the list fails as it must"
+
+# GDS LAYERS
+# The changed GDS against release 1.3's: every cell and placement the same, the top's own shapes differing on
+# metal and via layers alone. A copy with one spare gate moved by a site must fail.
+ECO_GDS_CASE_CELL = OAI21x1_ASAP7_75t_L
+.PHONY: eco-gds-layers eco-gds-layers-case
+eco-gds-layers:
+	@mkdir -p $(ECO_DIR)/reports
+	$(KLAYOUT) -zz -r eco/gds_layers.py -rd base=$(ECO_BASE)/final.gds -rd changed=$(ECO_FLOW)/final.gds \
+	  -rd report=$(ECO_DIR)/reports/gds_layers.txt
+
+eco-gds-layers-case: SHELL := /bin/bash
+eco-gds-layers-case:
+	@mkdir -p $(ECO_CASE_DIR)
+	@$(KLAYOUT) -zz -r eco/gds_moved_cell.py -rd changed=$(ECO_FLOW)/final.gds -rd cell=$(ECO_GDS_CASE_CELL) \
+	  -rd out=$(ECO_CASE_DIR)/moved_cell.gds
+	@if $(KLAYOUT) -zz -r eco/gds_layers.py -rd base=$(ECO_BASE)/final.gds -rd changed=$(ECO_CASE_DIR)/moved_cell.gds \
+	    -rd report=$(ECO_CASE_DIR)/moved_cell.txt > $(ECO_CASE_DIR)/moved_cell.log 2>&1; then \
+	  echo "eco-gds-layers-case: the moved cell passed"; exit 1; fi
+	@grep -q '^fault: 2 placements of cells in the top differ' $(ECO_CASE_DIR)/moved_cell.log \
+	  || { cat $(ECO_CASE_DIR)/moved_cell.log; echo "eco-gds-layers-case: failed for another reason"; exit 1; }
+	@grep '^FAIL' $(ECO_CASE_DIR)/moved_cell.log
+	@echo "eco-gds-layers-case: the moved cell fails as it must"

@@ -44,3 +44,7 @@ max = 11
 [[rebuilt]]
 committed = "eco/cfg_top_connections.csv"
 built = "build/eco/cfg_top/flow/reports/connections.csv"
+
+[[rebuilt]]
+committed = "doc/spares_cfg_top_eco.csv"
+built = "build/eco/views/cfg_top/cfg_top_spares.csv"
