@@ -73,3 +73,24 @@ readme-image:
 	@mkdir -p doc/images
 	DEF=$(BUILD)/cfg_top/flow/final.def MACRO_LEFS=$(BUILD)/cfg_tile/abstract/cfg_tile.lef IMAGE=$(abspath doc/images/layout.png) \
 	  VIEW=routing IMAGE_HEIGHT=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(BUILD)/readme_image.log 2>&1
+
+# METAL REVISION 0x02
+# Once the base top is routed: the patches, the ECO script (which stops on a router violation, an antenna, an
+# unrouted net or a negative slack), sign-off's lock, design, bench and frozen checks of the changed top, our
+# equivalence check of its netlist against the patched RTL, and the floorplan and GDS checks with their bad cases
+.PHONY: ci-eco ci-eco-built ci-eco-signoff ci-eco-checks
+ci-layout: ci-eco
+ci-eco: ci-eco-signoff ci-eco-checks
+
+ci-eco-built: ci-top-built
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-layout
+
+ci-eco-signoff: ci-eco-built
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/cfg_top_eco.toml --only lock,design,bench,frozen --out $(CI_OUT)/eco_cfg_top \
+	  > $(CI_OUT)/eco_cfg_top.log 2>&1; status=$$?; cat $(CI_OUT)/eco_cfg_top.log; exit $$status
+
+ci-eco-checks: ci-eco-built
+	$(MAKE) --no-print-directory -k eco-equivalence eco-equivalence-case eco-check-floorplan-cfg_top eco-floorplan-case \
+	  eco-gds-layers eco-gds-layers-case

@@ -100,7 +100,12 @@ eco-checks: $(addprefix eco-,$(ECO_CHECKS)) eco-floorplan-case
 eco-check-floorplan-cfg_top:
 	$(ECO_MAKE) check-floorplan-cfg_top CHECK_TOP_CHANGE="CHECK_SPARES_USED=$(ECO_CONNECTIONS) CHECK_REVISION=$(ECO_REVISION)"
 
-$(addprefix eco-,$(filter-out check-floorplan-cfg_top,$(ECO_CHECKS))): eco-%:
+# The four-state reset check on both the synthesized and the routed netlists, the changed top among them
+eco-reset-x-netlist:
+	$(ECO_MAKE) reset-x-netlist
+	$(ECO_MAKE) reset-x-netlist RESET_X_NETLIST=flow/final.v RESET_X_DIR=$(abspath $(ECO_DIR))/reset_x_final
+
+$(addprefix eco-,$(filter-out check-floorplan-cfg_top reset-x-netlist,$(ECO_CHECKS))): eco-%:
 	$(ECO_MAKE) $*
 
 # The changed top against a list that leaves out the spare's connections: its spare item must fail
