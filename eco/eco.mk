@@ -147,3 +147,21 @@ eco-gds-layers-case:
 	  || { cat $(ECO_CASE_DIR)/moved_cell.log; echo "eco-gds-layers-case: failed for another reason"; exit 1; }
 	@grep '^FAIL' $(ECO_CASE_DIR)/moved_cell.log
 	@echo "eco-gds-layers-case: the moved cell fails as it must"
+
+# BASE
+# The base layouts must be release 1.3's, DEF for DEF: eco/release_1.3.sha256 holds the sums of that release's
+# final DEFs, from a clean checkout of its commit. A DEF with one coordinate changed must fail.
+.PHONY: eco-base eco-base-case
+eco-base:
+	@cd $(BUILD) && sha256sum -c $(abspath eco/release_1.3.sha256)
+
+eco-base-case: SHELL := /bin/bash
+eco-base-case:
+	@rm -rf $(ECO_CASE_DIR)/base_def && mkdir -p $(ECO_CASE_DIR)/base_def/cfg_tile/flow $(ECO_CASE_DIR)/base_def/cfg_top/flow
+	@cp $(BUILD)/cfg_tile/flow/final.def $(ECO_CASE_DIR)/base_def/cfg_tile/flow/final.def
+	@sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( \10 /' $(BUILD)/cfg_top/flow/final.def > $(ECO_CASE_DIR)/base_def/cfg_top/flow/final.def
+	@if $(MAKE) --no-print-directory eco-base BUILD=$(ECO_CASE_DIR)/base_def > $(ECO_CASE_DIR)/base_def.log 2>&1; then \
+	  echo "eco-base-case: a moved cell passed"; exit 1; fi
+	@grep -qx 'cfg_top/flow/final.def: FAILED' $(ECO_CASE_DIR)/base_def.log && grep -qx 'cfg_tile/flow/final.def: OK' $(ECO_CASE_DIR)/base_def.log \
+	  || { cat $(ECO_CASE_DIR)/base_def.log; echo "eco-base-case: failed for another reason"; exit 1; }
+	@echo "eco-base-case: the top's DEF with one cell moved fails as it must"

@@ -8,7 +8,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-LEVELS = ("cfg_tile", "cfg_top")
 
 # Figure, unit, scale from the report's unit
 FIGURES = [
@@ -66,7 +65,10 @@ def main():
     parser.add_argument("--steps", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--levels", nargs="+", default=["cfg_tile", "cfg_top"])
+    parser.add_argument("--extra", nargs="*", default=[], help="text files whose lines go into the record as they are")
     args = parser.parse_args()
+    levels = args.levels
 
     steps = [line.split("\t") for line in Path(args.steps).read_text().splitlines() if line.strip()]
     if not steps or any(len(step) != 4 for step in steps):
@@ -80,7 +82,7 @@ def main():
     passed = all(step[1] == "PASS" for step in steps)
 
     reports = {}
-    for level in LEVELS:
+    for level in levels:
         path = Path(args.build) / "signoff" / level / "report.json"
         reports[level] = json.loads(path.read_text()) if path.is_file() else None
 
@@ -101,17 +103,21 @@ def main():
     rows = []
     for key, label, scale, form in FIGURES:
         cells = []
-        for level in LEVELS:
+        for level in levels:
             report = reports[level]
             value = report["figures"].get(key) if report else None
             cells.append(form.format(value * scale) if isinstance(value, (int, float)) else "")
         if any(cells):
             rows.append([label] + cells)
-    verdicts = [(reports[level] or {}).get("verdict", "no report") for level in LEVELS]
-    counts = [len((reports[level] or {}).get("checks", {})) for level in LEVELS]
+    verdicts = [(reports[level] or {}).get("verdict", "no report") for level in levels]
+    counts = [len((reports[level] or {}).get("checks", {})) for level in levels]
     rows.insert(0, ["verdict"] + [f"SIGNOFF {verdict}" for verdict in verdicts])
     rows.insert(1, ["checks"] + [str(count) for count in counts])
-    out += table(rows, ["Figure", "cfg_tile", "cfg_top"])
+    out += table(rows, ["Figure", *levels])
+
+    for extra in args.extra:
+        lines = Path(extra).read_text().splitlines() if Path(extra).is_file() else [f"({extra} is missing)"]
+        out += [lines[0], "-" * len(lines[0]), "", "::", ""] + ["   " + line for line in lines[1:]] + [""]
 
     out += ["Log excerpts", "------------", ""]
     for name, verdict, seconds, log in steps:
