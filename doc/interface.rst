@@ -377,7 +377,7 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
    * - ``0x000``
      - ``ID``
      - RO
-     - [31:8] ``24'h434647``. [7:0] metal revision, ``8'h01``, set by the metal layers alone (Specification, Spare cells).
+     - [31:8] ``24'h434647``. [7:0] metal revision, set by the metal layers alone (Specification, Spare cells): ``8'h01`` in release 1.3, ``8'h02`` from release 1.4 (Specification, Metal revision 0x02).
    * - ``0x004``
      - ``STATUS``
      - RO
@@ -415,7 +415,26 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
      - RO
      - [15:0] commits sent. [31:16] aborts sent. Both wrap.
 
-``DESC_PUSH`` is refused, with SLVERR, ``ERROR.PUSH_REFUSED`` set and nothing queued, when ``DESC_FREE`` is 0, when ``READY`` is 0, or when ``DESC_BEATS`` is 0.
+``DESC_PUSH`` is refused, with SLVERR, ``ERROR.PUSH_REFUSED`` set and nothing queued, when ``DESC_FREE`` is 0, when ``READY`` is 0, or when ``DESC_BEATS`` is too short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal revision
+     - ``ID``
+     - ``DESC_BEATS`` refused
+     - A shorter descriptor that is taken
+   * - ``0x01`` (release 1.3)
+     - ``32'h4346_4701``
+     - 0
+     - 1 to 9 beats are fetched and end in ``ERROR.HEADER_BAD``, since no image is shorter than 10 beats
+   * - ``0x02`` (release 1.4)
+     - ``32'h4346_4702``
+     - 0 to 9
+     - none: such a push is refused, ``DESC_FREE`` stays as it was and no memory request is made
+
+Both revisions may be in the field, and software can tell them apart by ``ID[7:0]``.
+A refused push changes no register but ``ERROR.PUSH_REFUSED`` in either revision, and the rules for ``DESC_FREE`` at 0 and ``READY`` at 0 are the same in both.
 ``DESC_FREE`` falls in the cycle after an accepted push and rises two to four ``axi_clk`` cycles after the reader issues that descriptor's memory request.
 Software may push again as soon as ``DESC_FREE`` is above 0, and the reader then starts the next image as soon as the memory accepts its request, so loads run back to back.
 
