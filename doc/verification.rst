@@ -177,6 +177,9 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
    * - ``+test=model``
      - The model's eight images back to back, with a 20-cycle pause before every trailer and tile 5 offering a slot one cycle in eight.
      - The bench's packer gives the model's beats and CRC from the model's tokens. The active contexts equal the model's right after each commit. Design review (second review) rows 2 and 3.
+   * - ``+test=model,lane_reset`` (the second test)
+     - From a reset of both domains, once for each lane: 48 single-PE references in every tile, in flits of six, so that token 3g+k goes to lane k. One lane's tokens all go to one port, whose write slot is held, and the other lanes' tokens go to the seven other ports in turn. The port is released once no write has come for 100 cycles.
+     - Exactly 20 words written at the other ports of every tile ahead of the stall (ten tokens in the held lane), then every word written and the image committed.
 
 Results
 -------
@@ -227,9 +230,14 @@ The simulator times are the wall time of each run with ``make bench``, which com
    * - ``model``
      - 0.17 s
      - 0.7 s
+   * - ``lane_reset`` (in one run after ``model``)
+     - 0.11 s alone, 0.25 s with ``model``
+     - 0.8 s alone and with ``model``
    * - all twelve
      - 30.3 to 31.3 s in three passes
      - about 10.7 s of wall time
+
+The ``lane_reset`` row was measured later than the others, on the testbench that adds it, where one pass of all twelve runs took 33.1 s in Verilator.
 
 Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.3's ``make signoff`` at commit ``71d1e83`` (``runs/make_signoff.rst``), with this testbench.
 
@@ -251,20 +259,25 @@ Coverage, mutants and the gate-level runs below come from the whole sign-off run
 
 The lines that no run reaches at the top are the parser's ``default`` branch of its state machine, which no reachable state takes. No mutant of the hold survived: the ones drawn in the parser (the trailer never taken, the last beat count, the flit kind) are caught by ``mixed``, and the one drawn in the write check was proved by sign-off to change no output.
 
-Each survivor of the previous revision got a directed case, except those that no input of the top can reach:
+Each survivor of release 1.3's sign-off got a directed case, or is out of reach of the top's ports for the reason given:
+
+* Lane 2's token FIFO leaving reset with bit 1 of its occupancy (a thermometer code) set (tile, ``cfg_tile_lane.v``, line 80). The lane then counts itself full at two tokens. Caught by ``lane_reset``, which runs in one simulation after ``model`` because sign-off takes at most twelve runs. From a reset it holds one port in every tile against the tokens of one lane while the other two lanes write to free ports, once for each lane. A held lane takes ten tokens before dispatch stalls (three in the leaf, two in the port's queue, one in the output register and four in the lane's token FIFO, specification, Tile), so every tile must write exactly 20 words at its other ports before the stall. With the mutation made by hand to lane 2 of tile 0 the run fails with ``lane 2 held at port 6 of tile 0 after a reset: 16 words written at the other ports, expected 20``.
+* Dispatch taking a dictionary flit while tokens are still in decode (tile, ``cfg_tile_dispatch.v``, line 95, ``!head_dict`` held at 1). Out of reach. A dictionary flit can meet tokens in dispatch or in a lane's FIFO only behind a token flit of its own image, and the top sends every tile its four dictionary flits ahead of any token flit. The next image's dictionary waits behind the end flit until the commit or abort, and both follow ``done`` from all eight tiles, which needs dispatch and every lane FIFO empty.
+* The count of bad-header events waiting to cross saturating at 2 in place of 3 (top, ``cfg_top_core_events.v``, line 44). Out of reach. The saturating branch is taken only when three events wait and a fourth comes in a cycle in which none may fire. Events fire at most every second cycle, so this needs four more bad headers than one every second cycle over a stretch, at least eight in a row. The parser takes at most one header a cycle, and at most four bad headers are ever ready at once, two in the skid buffer and one for each of the two outstanding requests. The reader loads a new request only while fewer than two are outstanding, and at most every second cycle, so the headers behind those four come at most every second cycle. The count therefore never passes 2.
+* A fifth dictionary flit, or one after a token flit, that is not marked malformed (top, tile 6, ``cfg_tile_dispatch.v``, line 99). Out of reach. The parser sends every tile exactly four dictionary flits ahead of the image's token flits, and a header with another dictionary count is bad and sends no flit. A core reset clears the tiles, the transmitters and the stations in the same cycle, so no tile is left part way through a dictionary.
+
+With ``lane_reset`` in place, sign-off's mutant check on the same draws catches 30 of 30 over all modules and 19 of 20 in control logic at the tile, and 29 of 30 and 19 of 20 at the top, the survivors being the three out of reach above.
+The top's coverage agrees, since the saturating arm of line 44 is among the branches that no run takes.
+A scratch copy of the testbench with monitors on these signals ran the twelve runs and an extra run of bad one-beat descriptors pushed at full rate behind slow images at memory latencies of 1 to 4. The waiting count never passed 1, and no tile had a dictionary flit at the head of dispatch with tokens in decode, or took one after four or after a token flit.
+
+The survivors of release 1.2 are caught by these cases:
 
 * A lane's credit counter that loses no credit on an issue, or whose third credit flips: caught by the release of one port at a time in ``directed``, where every lane has more words for a held port than its leaf can take.
 * The last-beat flag of the ingress buffer's second entry: caught by the two-beat bad descriptor in ``errors``, whose discard would otherwise run on into the next image.
 * The reader's ``sized`` mark (no room for header, dictionary and trailer) held at 1: caught by the token counts that match the descriptor only in 16 bits.
 * The reader taking a descriptor in the first cycle of a register reset: caught by the held request in ``reset_axi``.
 
-The tile's draw of release 1.3 differs from release 1.2's, because the tile's design file now lists the revision wrapper among the testbench's files (Release 1.3), and it has one new survivor: lane 2's token FIFO leaves reset with bit 1 of its occupancy (a thermometer code) set instead of clear (``cfg_tile_lane.v``, line 80). No run tells that lane's behaviour after such a reset from the right one. The testbench is held fixed in this release, so this survivor stands as a listed miss until a run checks a lane's first tokens after a reset.
-
-The survivors that remain cannot be reached from the top's ports (see Not covered):
-
-* The saturation of the count of bad-header events waiting to cross, which needs more than two waiting.
-* A dictionary flit after the fourth or after a token flit, which the top never sends.
-* At the tile level, a dictionary flit taken while tokens are still in decode.
+The tile's draw of release 1.3 differs from release 1.2's, because the tile's design file now lists the revision wrapper among the testbench's files (Release 1.3).
 
 .. list-table::
    :header-rows: 1
