@@ -177,7 +177,7 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
    * - ``+test=model``
      - The model's eight images back to back, with a 20-cycle pause before every trailer and tile 5 offering a slot one cycle in eight.
      - The bench's packer gives the model's beats and CRC from the model's tokens. The active contexts equal the model's right after each commit. Design review (second review) rows 2 and 3.
-   * - ``+test=model,lane_reset`` (the second test)
+   * - ``+test=reset_both``, then ``lane_reset`` in the same run
      - From a reset of both domains, once for each lane: 48 single-PE references in every tile, in flits of six, so that token 3g+k goes to lane k. One lane's tokens all go to one port, whose write slot is held, and the other lanes' tokens go to the seven other ports in turn. The port is released once no write has come for 100 cycles.
      - Exactly 20 words written at the other ports of every tile ahead of the stall (ten tokens in the held lane), then every word written and the image committed.
 
@@ -230,9 +230,9 @@ The simulator times are the wall time of each run with ``make bench``, which com
    * - ``model``
      - 0.17 s
      - 0.7 s
-   * - ``lane_reset`` (in one run after ``model``)
-     - 0.11 s alone, 0.25 s with ``model``
-     - 0.8 s alone and with ``model``
+   * - ``lane_reset`` (at the end of ``reset_both``)
+     - 0.11 s alone
+     - 0.8 s alone
    * - all twelve
      - 30.3 to 31.3 s in three passes
      - about 10.7 s of wall time
@@ -261,7 +261,7 @@ The lines that no run reaches at the top are the parser's ``default`` branch of 
 
 Each survivor of release 1.3's sign-off got a directed case, or is out of reach of the top's ports for the reason given:
 
-* Lane 2's token FIFO leaving reset with bit 1 of its occupancy (a thermometer code) set (tile, ``cfg_tile_lane.v``, line 80). The lane then counts itself full at two tokens. Caught by ``lane_reset``, which runs in one simulation after ``model`` because sign-off takes at most twelve runs. From a reset it holds one port in every tile against the tokens of one lane while the other two lanes write to free ports, once for each lane. A held lane takes ten tokens before dispatch stalls (three in the leaf, two in the port's queue, one in the output register and four in the lane's token FIFO, specification, Tile), so every tile must write exactly 20 words at its other ports before the stall. With the mutation made by hand to lane 2 of tile 0 the run fails with ``lane 2 held at port 6 of tile 0 after a reset: 16 words written at the other ports, expected 20``.
+* Lane 2's token FIFO leaving reset with bit 1 of its occupancy (a thermometer code) set (tile, ``cfg_tile_lane.v``, line 80). The lane then counts itself full at two tokens. Caught by ``lane_reset``, which runs at the end of ``reset_both``, because sign-off takes at most twelve runs and the design files that list them are held as they were in release 1.3. From a reset it holds one port in every tile against the tokens of one lane while the other two lanes write to free ports, once for each lane. A held lane takes ten tokens before dispatch stalls (three in the leaf, two in the port's queue, one in the output register and four in the lane's token FIFO, specification, Tile), so every tile must write exactly 20 words at its other ports before the stall. With the mutation made by hand to lane 2 of tile 0 the run fails with ``lane 2 held at port 6 of tile 0 after a reset: 16 words written at the other ports, expected 20``.
 * Dispatch taking a dictionary flit while tokens are still in decode (tile, ``cfg_tile_dispatch.v``, line 95, ``!head_dict`` held at 1). Out of reach. A dictionary flit can meet tokens in dispatch or in a lane's FIFO only behind a token flit of its own image, and the top sends every tile its four dictionary flits ahead of any token flit. The next image's dictionary waits behind the end flit until the commit or abort, and both follow ``done`` from all eight tiles, which needs dispatch and every lane FIFO empty.
 * The count of bad-header events waiting to cross saturating at 2 in place of 3 (top, ``cfg_top_core_events.v``, line 44). Out of reach. The saturating branch is taken only when three events wait and a fourth comes in a cycle in which none may fire. Events fire at most every second cycle, so this needs four more bad headers than one every second cycle over a stretch, at least eight in a row. The parser takes at most one header a cycle, and at most four bad headers are ever ready at once, two in the skid buffer and one for each of the two outstanding requests. The reader loads a new request only while fewer than two are outstanding, and at most every second cycle, so the headers behind those four come at most every second cycle. The count therefore never passes 2.
 * A fifth dictionary flit, or one after a token flit, that is not marked malformed (top, tile 6, ``cfg_tile_dispatch.v``, line 99). Out of reach. The parser sends every tile exactly four dictionary flits ahead of the image's token flits, and a header with another dictionary count is bad and sends no flit. A core reset clears the tiles, the transmitters and the stations in the same cycle, so no tile is left part way through a dictionary.
