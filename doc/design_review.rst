@@ -287,6 +287,58 @@ Each row is a finding with its case and the fix taken.
      - Corrected. The power note gives the spares' leakage, and the change stands below.
      - None needed.
 
+ECO review
+----------
+
+Before any patch of release 1.4, one reviewer read the plan for metal revision 0x02 (specification, Metal revision 0x02) against the requirements and the interface, and worked it through release 1.3's routed top netlist and DEF and the kit's Liberty tables with small scripts of its own.
+The cases worked without a fault were every value of ``DESC_BEATS`` through the netlist's own gates and pin polarities (exactly "below 10" after the change, exactly 0 before), the next state of the response, the flag and the queue's write pointer for every ``DESC_FREE`` and ``READY`` with twelve lengths, the loads of the zero test's nets, the revision ties, the twelve connections against the netlist, the wire estimates, setup at SS and hold at FF on the new path, and register accesses, back-to-back pushes, a push beside the reader taking a descriptor, each reset alone and together with its first cycle, a push during a synchronized reset, shift and capture.
+Each row is a finding with its case and the fix taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The interface note still gave ``ID[7:0]`` as ``8'h01``, a refusal at ``DESC_BEATS`` 0 alone and ``cm_req_beats`` from 1, so a testbench built from it alone expects ``32'h4346_4701`` and OKAY for a 9-beat push, and gets ``32'h4346_4702`` and SLVERR on revision 0x02.
+     - moderate
+     - The interface gives the push rule and ``ID`` of both revisions side by side, and ``cm_req_beats`` from 10 on revision 0x02.
+     - The patched testbench's ``ID`` check and its refusals of 0 to 9 beats, and the base testbench's on release 1.3.
+   * - 2
+     - The plan said the changed gates are off the path in ``shift`` and named one scan input among the loads. The D paths through the spare are timed on ``scan_clk`` too, and all four register nets carry scan data (``_00115_`` to ``desc_address[6]/SI``, ``net12736``, ``_00117_`` and ``_00118_`` through hold buffers to ``u_reader.request_address[1]``, ``[9]`` and ``[2]/SI``).
+     - minor
+     - The plan names the four scan inputs and the ``scan_clk`` timing of the new D paths, and the ECO script reports every load of a rerouted net before and after.
+     - ``eco_loads.rpt`` of the ECO, flat timing in ``shift`` and capture, ``make scan-shift`` on the changed top.
+   * - 3
+     - The plan said the nets that lose a load come out a few um shorter and their loads lose at most about 1 ps of hold. Routed again whole, ``_00115_`` grew from 11.42 to 11.95 um, and hold at ``hold22021/A`` fell by 2.0 ps.
+     - minor
+     - The plan says under 1 um either way and about 2 ps.
+     - ``eco_loads.rpt`` of the ECO.
+   * - 4
+     - The script counted 13 nets touched, the two open tie nets among them, against the plan's 11 rerouted nets.
+     - minor
+     - The script reports the connections, the nets they touch (13) and those that carry wire and are routed (11), and the plan says the same.
+     - ``eco.metrics``, sign-off's ``nets_rerouted`` goal at 11.
+   * - 5
+     - Group ``g01``'s ``OAI21x1`` lies 69.8 um from the four gates, not about 64 um.
+     - minor
+     - Corrected. The choice of ``g00`` (53.6 um) stands.
+     - None needed.
+   * - 6
+     - The plan's endpoints of the new path left out the queue's write pointer, and its timing covered only the paths through ``_21118_``, while the entry registers' paths from the true bits slow too (``_21343_/B1`` from 1,067.7 to 1,030.4 ps of setup).
+     - minor
+     - The plan adds both.
+     - Sign-off slack and flat timing of the changed top.
+   * - 7
+     - On revision 0x02 every short push is refused, so the testbench's cases that reach ``HEADER_BAD`` with short descriptors fail with a refused push, and no descriptor of 10 beats or more can reach the reader's 16-bit wrap guard or bad headers faster than the crossing.
+     - minor
+     - The patched testbench moves those cases to descriptors of 10 beats or more and checks the refusals. The logic they reached is unchanged, and the base testbench keeps covering it on the base RTL in the tile's sign-off. The plan says so.
+     - Both testbenches in ``make signoff``: the tile's sign-off on the base, ``cfg_top_eco``'s on the patched copy.
+
 Changes after the freeze
 ------------------------
 

@@ -96,7 +96,7 @@ Configuration memory
    * - ``cm_req_beats``
      - out
      - 16
-     - Number of 512-bit beats, 1 to 65,535.
+     - Number of 512-bit beats, 1 to 65,535 in metal revision 0x01 and 10 to 65,535 in 0x02 (Registers).
    * - ``cm_rsp_valid``
      - in
      - 1

@@ -334,12 +334,12 @@ We read these from release 1.3's routed top (top-37). ``DESC_BEATS`` is held in 
 
 Bits 3:0 are below 10 exactly when not (bit 3 and (bit 1 or bit 2)), which is one ``OAI21`` of the true bits. The descriptor queue's entries already take bits 1, 2 and 3 in true polarity from the inverters ``_21342_`` (``_06433_``), ``_21344_`` (``_06435_``) and ``_21346_`` (``_06437_``). So the change needs one spare cell:
 
-* The ``OAI21x1`` of spare group ``g00`` (south band, beside the register block), ``spare_g00_OAI21x1_0``, takes ``_06433_`` on A1, ``_06435_`` on A2 and ``_06437_`` on B, in place of its tie net ``spare_g00_TIELOx1_1_net``, and drives a new net ``eco_desc_beats_3_0_below_10``. It is the unused ``OAI21x1`` with the least total distance to the four gates it joins (about 54 um, against about 64 um for group ``g01``'s).
+* The ``OAI21x1`` of spare group ``g00`` (south band, beside the register block), ``spare_g00_OAI21x1_0``, takes ``_06433_`` on A1, ``_06435_`` on A2 and ``_06437_`` on B, in place of its tie net ``spare_g00_TIELOx1_1_net``, and drives a new net ``eco_desc_beats_3_0_below_10``. It is the unused ``OAI21x1`` with the least total distance to the four gates it joins (about 54 um, against about 70 um for group ``g01``'s).
 * Pins B, C, D and E of ``_21118_`` leave ``_00118_``, ``_00117_``, ``_00115_`` and ``net12736`` for the new net, so ``_06207_`` becomes "bits 7:0 below 10" and the AO331's middle term "``DESC_BEATS`` below 10".
 
 The revision ties move as well: bit 0's net ``_06686_`` leaves ``g_bit[0].u_high`` for ``g_bit[0].u_low``, bit 1's net ``_06699_`` leaves ``g_bit[1].u_low`` for ``g_bit[1].u_high``, and each tie that is left open takes the other's open net. The wrapper's assignment becomes ``{low[7:2], high[1], low[0]}``.
 
-Twelve connections change, and eleven nets are rerouted: the four register nets that lose a load, the three true nets and the tie net, the new net, and the two bit nets of ``ID``. The two open tie nets carry no wire. We estimate the new wire from the cells' places (Manhattan, centre to centre):
+Twelve connections change on thirteen nets, and eleven of them are rerouted: the four register nets that lose a load, the three true nets and the tie net, the new net, and the two bit nets of ``ID``. The two open tie nets carry no wire. We estimate the new wire from the cells' places (Manhattan, centre to centre):
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +360,8 @@ Twelve connections change, and eleven nets are rerouted: the four register nets 
      - gains B, from ``_21346_``
      - 12
    * - ``_00115_``, ``_00117_``, ``_00118_``, ``net12736``
-     - each loses ``_21118_``
-     - none, a few um less
+     - each loses ``_21118_`` and is routed again whole
+     - under 1 either way
    * - ``_06686_``, ``_06699_``
      - move to the neighbouring tie (0.2 um away)
      - under 1
@@ -369,13 +369,16 @@ Twelve connections change, and eleven nets are rerouted: the four register nets 
 Timing
 ~~~~~~
 
-The new path runs in ``axi_clk`` (1,333.3 ps) from ``desc_beats[3:1]`` through ``rebuffer12736`` or the register's ``QN``, an inverter, the spare ``OAI21``, ``_21118_`` and the refusal into the queue's entry registers, ``s_axi_bresp`` and ``ERROR``.
+The new path runs in ``axi_clk`` (1,333.3 ps) from ``desc_beats[3:1]`` through ``rebuffer12736`` or the register's ``QN``, an inverter, the spare ``OAI21``, ``_21118_`` and the refusal into the queue's entry registers, its write pointer ``queue_write_pointer[1:0]``, ``s_axi_bresp`` and ``ERROR``.
+The paths from the three true bits into the entry registers see the spare's input as one more load.
 It gains an inverter and an ``OAI21`` with about 15 um of wire each, which we estimate at 100 ps at most at SS with the flow's 20 ps of setup uncertainty and 5% derate.
 The worst path through ``_21118_`` has 557 ps of setup slack in release 1.3 (the flow's own extraction at SS), so it keeps over 450 ps.
 Hold at FF can only grow on the new path, since every path through ``_21118_`` gains two gates, and the path through ``_21118_`` starts with 101 ps of hold slack.
-The register nets that lose a load also feed the descriptor queue, the register's own hold logic and, at ``desc_beats[0]``, the scan input of the next flop of its chain. They lose a pin and a few um of wire, so their loads' hold at FF falls by at most about 1 ps, against at least 35 ps of hold slack today (the scan input in ``shift``).
-In ``shift`` the changed gates are off the path, since every flop takes its scan input, and the scan chains, scan enables and clocks are not touched.
+The register nets that lose a load also feed the descriptor queue, the register's own hold logic and scan inputs: ``_00115_`` the next flop of its chain (``desc_address[6]/SI``), and ``net12736``, ``_00117_`` and ``_00118_``, through hold buffers, ``u_reader.request_address[1]``, ``[9]`` and ``[2]/SI``. Each is routed again whole, so its wire changes by under 1 um either way, and its loads' hold at FF may fall by about 2 ps, against at least 35 ps of hold slack today (the scan input of ``desc_address[6]`` in ``shift``). We read those loads again after the route.
+In ``shift`` every flop takes its scan input, so the new gates carry no shift data, and the scan chains, scan enables and clocks are not touched. The new gates' paths into ``D`` are still timed on ``scan_clk``, like every data path (Test), with the slack they have in ``func`` and more.
 Reset is unchanged: ``DESC_BEATS`` clears to 0 on a register reset, so every push after a reset is refused until ``DESC_BEATS`` is written with 10 or more, as the rule asks. The ties have no state.
+
+On revision 0x02 no descriptor shorter than 10 beats reaches the reader. The testbench's cases that pushed short descriptors to reach ``HEADER_BAD``, the discard of a short descriptor, one-beat bad headers at full rate and token counts that wrap in 16 bits therefore move to descriptors of 10 beats or more, and the reader's wrap guard and bad headers faster than the crossing are then out of reach of the ports. The change leaves that logic as it is, and the base testbench keeps covering it on the base RTL, in the tile's sign-off of every ``make signoff``.
 
 Targets
 ~~~~~~~

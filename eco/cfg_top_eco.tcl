@@ -265,7 +265,8 @@ set out [open [file join $flow::reports connections.csv] w]
 puts $out "pin,net_before,net_after"
 foreach change $changes { puts $out [join $change ,] }
 close $out
-puts "eco: [llength $changes] connections changed, [llength $touched] nets touched"
+set wired [lmap net $touched { if {[$net getWire] eq "NULL" && $net ne $low_test} continue; set net }]
+puts "eco: [llength $changes] connections changed on [llength $touched] nets, [llength $wired] of them to be routed"
 
 # Only the touched nets lose their wires; the new one has none yet
 foreach net $touched {
@@ -335,7 +336,7 @@ foreach net $touched {
 }
 worst_line "after"
 
-set figures [dict create connections [llength $changes] nets [llength $touched] wire_um [format %.1f $wire] \
+set figures [dict create connections [llength $changes] nets [llength $touched] nets_routed [llength $wired] wire_um [format %.1f $wire] \
   route_s [format %.1f $route_seconds] drc_route [flow::count_violations $violations] \
   drc_check [flow::count_violations $drc] antennas $antennas \
   setup_wns_ps [format %.1f [worst_slack -max -corner $block::setup_corner]] \
