@@ -290,7 +290,7 @@ Each row is a finding with its case and the fix taken.
 ECO review
 ----------
 
-Before any patch of release 1.4, one reviewer read the plan for metal revision 0x02 (specification, Metal revision 0x02) against the requirements and the interface, and worked it through release 1.3's routed top netlist and DEF and the kit's Liberty tables with small scripts of its own.
+Once the plan for metal revision 0x02 was written (specification, Metal revision 0x02), one reviewer read it against the requirements and the interface, and worked it through release 1.3's routed top netlist and DEF and the kit's Liberty tables with small scripts of its own.
 The cases worked without a fault were every value of ``DESC_BEATS`` through the netlist's own gates and pin polarities (exactly "below 10" after the change, exactly 0 before), the next state of the response, the flag and the queue's write pointer for every ``DESC_FREE`` and ``READY`` with twelve lengths, the loads of the zero test's nets, the revision ties, the twelve connections against the netlist, the wire estimates, setup at SS and hold at FF on the new path, and register accesses, back-to-back pushes, a push beside the reader taking a descriptor, each reset alone and together with its first cycle, a push during a synchronized reset, shift and capture.
 Each row is a finding with its case and the fix taken.
 
