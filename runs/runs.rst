@@ -589,3 +589,14 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 5,254
      - ``spares.rst``
+   * - top-eco-1
+     - top, metal revision 0x02 on top-37
+     - ``ab6af42``
+     - final, by the ECO script
+     - 7.9
+     - 0.0
+     - 4.7
+     - 0
+     - 0
+     - 5,254
+     - ``eco_revision_02.rst``
