@@ -53,6 +53,24 @@ Checks in every run
 * At each idle point ``COUNTS``, ``ERROR``, ``LAST_CRC``, ``LAST_IMAGE`` and ``STATUS`` match what the loads pushed since the last reset must leave.
 * A watchdog fails a run that stops making progress.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is metal revision 0x02 on release 1.3's base (specification, Metal revision 0x02). The base testbench checks release 1.3's RTL, and a patch of it (``eco/tb.patch``) checks the patched RTL in the copy that ``make eco-source`` makes. Sign-off runs the base testbench in the tile's configuration and the patched one in ``cfg_top_eco``'s.
+
+The base testbench gained one check, ``lane_reset``, at the end of ``reset_both`` (Results, mutants). The design files that list the twelve runs stay as in release 1.3.
+
+The patch changes the testbench as follows:
+
+* ``ID`` is expected as ``32'h4346_4702``.
+* A new test, ``short_push``, runs after ``errors`` in the same run. It pushes each of ``DESC_BEATS`` 0 to 9 on an idle loader and again with a request held and one descriptor queued, and checks each push for SLVERR, ``ERROR`` reading ``PUSH_REFUSED`` alone, ``STATUS`` unchanged and no memory request. The smallest image, with no token beat, is then pushed at 10 beats, taken and committed. A sweep finds the cycle in which the reader frees an entry, and a 9-beat push goes in that cycle and on each side of it, with one and with two descriptors queued. Around each reset (core, register, both) a push is presented 0 to 6 ``clk`` edges before it, in its middle for a core reset, and in the first register cycle after it, and a good image follows.
+* The cases that pushed short descriptors to reach ``HEADER_BAD`` use descriptors of 10 beats. The token counts that agree with the descriptor only in 16 bits sit in a ten-beat descriptor, the four one-beat bad descriptors and the rapid pushes are ten-beat descriptors whose images are longer, and the two-beat discard is a ten-beat bad descriptor whose second and third beats hold headers that agree with ten beats, with the memory holding its second beat back a cycle in the second round.
+* There is no model patch, because the reference model checks images against their descriptors and holds no registers, and every model image is at least 10 beats long.
+
+With the patch alone on release 1.3's RTL, five runs fail (``errors+short_push``, ``directed+held``, ``reset_axi``, ``reset_both``, ``reset_commit+parity``), the first error of each at ``ID``. With the revision moved but the push rule of release 1.3, ``errors+short_push`` still fails with 140 errors, the first ``idle: push of 1 beats taken``.
+
+On the patched RTL the reader's ``request_sized`` can no longer be told from 1 at the ports, since every descriptor that reaches the reader has 10 beats or more. A mutant that never loads it differs from the design only through the power-up value of that register, which has no reset and which no test can set, so it survives in ``cfg_top_eco``'s control draw (Results). Two cases that the base testbench reaches are out of reach on revision 0x02, bad-header events closer than ten cycles and the last-beat flag of a two-beat discard, and the base testbench keeps covering that logic on the base RTL.
+
 Release 1.3
 ~~~~~~~~~~~
 
