@@ -19,6 +19,7 @@ eco-source:
 	  patch -p1 --no-backup-if-mismatch --forward -s -d $(ECO_SOURCE) < $$patch \
 	    || { echo "eco-source: $$patch does not apply"; exit 1; }; \
 	done
+	@ln -s $(abspath $(BUILD)) $(ECO_SOURCE)/build
 	@python3 eco/design_file.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $(ECO_DESIGN)
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
 
@@ -38,7 +39,8 @@ eco: eco-source eco-layout
 eco-tree:
 	@test -s $(ECO_BASE)/final.odb || { echo "eco: no $(ECO_BASE)/final.odb; route the top first (make final-cfg_top)"; exit 1; }
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/checks $(ECO_FLOW)/images $(ECO_DIR)/stamps
-	@for level in cfg_tile bump; do \
+	@mkdir -p $(ECO_DIR)/signoff
+	@for level in cfg_tile bump signoff/cfg_tile; do \
 	  test -e $(ECO_DIR)/$$level || ln -s $(abspath $(BUILD))/$$level $(ECO_DIR)/$$level; \
 	done
 	@for file in $(ECO_BASE)/*; do \
@@ -105,7 +107,11 @@ eco-reset-x-netlist:
 	$(ECO_MAKE) reset-x-netlist
 	$(ECO_MAKE) reset-x-netlist RESET_X_NETLIST=flow/final.v RESET_X_DIR=$(abspath $(ECO_DIR))/reset_x_final
 
-$(addprefix eco-,$(filter-out check-floorplan-cfg_top reset-x-netlist,$(ECO_CHECKS))): eco-%:
+# The tile's drop comes from its sign-off report, which names the tile's layout as the base build does
+eco-ir-report:
+	$(ECO_MAKE) ir-report TILE_LAYOUT_DEF=build/cfg_tile/flow/final.def
+
+$(addprefix eco-,$(filter-out check-floorplan-cfg_top reset-x-netlist ir-report,$(ECO_CHECKS))): eco-%:
 	$(ECO_MAKE) $*
 
 # The changed top against a list that leaves out the spare's connections: its spare item must fail
