@@ -381,7 +381,8 @@ The scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, so a chain o
 Views
 -----
 
-``make views`` writes the views of each level into ``build/views/LEVEL/``, where ``LEVEL`` is ``cfg_top`` or ``cfg_tile``.
+``make views`` writes the views of each level of release 1.3 into ``build/views/LEVEL/``, where ``LEVEL`` is ``cfg_top`` or ``cfg_tile``.
+Release 1.4's top is the changed one: ``make eco-views`` writes its views, in the same files, into ``build/eco/views/cfg_top/``, with its spare list marking the pins that the change rewired (committed as ``doc/spares_cfg_top_eco.csv``). Its tile views are release 1.3's.
 The team that places the cluster needs those of ``cfg_top``, and the tile's are needed only for timing across the hierarchy.
 
 .. list-table::
