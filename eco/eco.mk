@@ -171,3 +171,15 @@ eco-base-case:
 	@grep -qx 'cfg_top/flow/final.def: FAILED' $(ECO_CASE_DIR)/base_def.log && grep -qx 'cfg_tile/flow/final.def: OK' $(ECO_CASE_DIR)/base_def.log \
 	  || { cat $(ECO_CASE_DIR)/base_def.log; echo "eco-base-case: failed for another reason"; exit 1; }
 	@echo "eco-base-case: the top's DEF with one cell moved fails as it must"
+
+# PICTURE
+# The register block's corner of the changed top, with the spare that the change used and the nets it rerouted
+ECO_IMAGE_AREA = 96 4 120 24
+.PHONY: eco-image
+eco-image:
+	@mkdir -p doc/images
+	DEF=$(ECO_FLOW)/final.def MACRO_LEFS=$(TILE_LEF) IMAGE=$(abspath doc/images/eco_revision_02.png) VIEW=cells \
+	  AREA="$(ECO_IMAGE_AREA)" IMAGE_HEIGHT=600 HIGHLIGHT="spare_g00_OAI21x1_0 _21118_" \
+	  HIGHLIGHT_NETS="$$(tail -n +2 $(ECO_FLOW)/reports/connections.csv | cut -d, -f3 | sort -u | tr '\n' ' ')" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(ECO_DIR)/image.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/image.log; exit 1; }

@@ -47,10 +47,22 @@ proc draw_layout {} {
     select -type Inst -name $pattern -highlight [expr {$group % 8}]
     incr group
   }
+  if {[info exists ::env(HIGHLIGHT_NETS)]} {
+    foreach pattern $::env(HIGHLIGHT_NETS) {
+      select -type Net -name $pattern -highlight [expr {$group % 8}]
+      incr group
+    }
+  }
 
-  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  # AREA (x0 y0 x1 y1 in um) draws a window of the layout in place of the whole
   set pixels [expr {[info exists ::env(IMAGE_HEIGHT)] ? $::env(IMAGE_HEIGHT) : 2400}]
-  save_image -resolution [expr {$height / double($pixels)}] $::env(IMAGE)
+  if {[info exists ::env(AREA)]} {
+    lassign $::env(AREA) x0 y0 x1 y1
+    save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {($y1 - $y0) / double($pixels)}] $::env(IMAGE)
+  } else {
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+    save_image -resolution [expr {$height / double($pixels)}] $::env(IMAGE)
+  }
 }
 
 gui::show draw_layout false
