@@ -291,6 +291,8 @@ The tiles are unchanged, and so are the outlines, die and channels of release 1.
 Release 1.3 reopened the top's RTL for the revision wrapper alone (Spare cells), and the change stands in the review table (Design review, Spare cell review and Changes after the freeze).
 The spares fit both levels inside their outlines, so the outlines, die and channels of release 1.1 stand.
 
+Release 1.4 leaves ``rtl/`` as it is. Its change of function is a patch in ``eco/``, applied to a copy, and a change of the top's metal alone (Metal revision 0x02).
+
 Metal revision 0x02
 -------------------
 
