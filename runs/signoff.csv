@@ -36,3 +36,22 @@ cfg_top,setup_slack_ns,0.006279
 cfg_top,synth_cells,19045
 cfg_top,timed_endpoints,33484
 cfg_top,wire_length_um,451970
+cfg_top_eco,bench_commit_cycles,6
+cfg_top_eco,bench_peak_complement_fraction,1
+cfg_top_eco,bench_peak_end_ns,4387
+cfg_top_eco,bench_peak_start_ns,765
+cfg_top_eco,bench_peak_writes_per_port_cycle,0.9938
+cfg_top_eco,bench_reload_cycles,194
+cfg_top_eco,cell_area_um2,5254.25
+cfg_top_eco,core_area_um2,111201
+cfg_top_eco,die_area_um2,112212
+cfg_top_eco,excepted_endpoints,10
+cfg_top_eco,exceptions,11
+cfg_top_eco,hold_slack_ns,0.002396
+cfg_top_eco,max_delays_ns,1.8
+cfg_top_eco,period_ns,0.666665
+cfg_top_eco,power_mw,217.951
+cfg_top_eco,setup_slack_ns,0.006279
+cfg_top_eco,synth_cells,18971
+cfg_top_eco,timed_endpoints,33484
+cfg_top_eco,wire_length_um,452024
