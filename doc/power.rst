@@ -34,7 +34,13 @@ The plan put most of the 27 mW in the clock pins of 9,000 flops and in the 73 ou
    * - 1.3, ``71d1e83``
      - 23.35
      - 218.0
-     - release 1.3's ``make signoff`` (``runs/make_signoff.rst``)
+     - release 1.3's ``make signoff``
+   * - 1.4, ``b595e67``
+     - 23.35
+     - 218.0
+     - release 1.4's ``make signoff`` (``runs/make_signoff.rst``), on the changed top
+
+Release 1.4 changes eleven nets of the top on metal and puts one spare ``OAI21x1`` to work, which leaves both figures as they were (217.95 mW for the cluster in both runs).
 
 Release 1.3 adds the spare cells (Spare cells below). The tile's 64 spare flops draw 0.12 mW of clock pin power, and the rest of the tile's 0.29 mW rise was not split out. The spine's own cells draw 31.4 mW at the per-instance report's timer, 0.9 mW more than in release 1.2, with its 96 spare flops clocked among them.
 
@@ -490,7 +496,7 @@ The activity run is repeated only when the content of the netlist, the testbench
 Static drop is linear in current, so the analysis runs at peak power and every drop is scaled by 1.25. The tile's own drop is its sign-off figure, scaled the same way, and is added to the top's drop at that instance.
 ``make ir-report-cases`` shows the report failing with tiles at 100 mW, without the tile's sign-off report, with an empty activity file, with an activity file whose instances the design lacks, and with an activity simulated on another netlist.
 
-The release-1.3 run (``make signoff`` at commit ``71d1e83``, ``runs/make_signoff.rst``) gave, with each tile at 23.35 mW and the spine's cells at 31.4 mW, both at TT in the peak window:
+The release-1.3 run (``make signoff`` at commit ``71d1e83``) gave, with each tile at 23.35 mW and the spine's cells at 31.4 mW, both at TT in the peak window, the figures below. Release 1.4's run gave the same figures on the changed top (``runs/ir_instances.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -595,5 +601,5 @@ Every row is within the 3% per rail. The worst is ``u_tile7`` on VSS at 2.089%, 
 The committed excerpt of the report is ``runs/ir_instances.txt``.
 
 The worst drops lie along the die's east edge, most at its corners. The last bump column stands 50 um from that edge, and the first 25 um from the west edge.
-Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.95% on VDD and 1.02% on VSS at peak power in the release-1.3 run, both in the east edge strip (beside ``u_tile6`` and ``u_tile7``), against the top's share of 1.9%.
+Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.95% on VDD and 1.02% on VSS at peak power in the release-1.3 run and on the changed top in release 1.4's, both in the east edge strip (beside ``u_tile6`` and ``u_tile7``), against the top's share of 1.9%.
 An earlier grid with M5 and M6 at a 10.8 um pitch dropped 2.7% at the plan's 27 mW a tile, nearly all of it in the rails on their way to the M5 straps, which set the M5 pitch at 2.16 um.

@@ -257,23 +257,25 @@ The simulator times are the wall time of each run with ``make bench``, which com
 
 The ``lane_reset`` row was measured later than the others, on the testbench that adds it, where one pass of all twelve runs took 33.1 s in Verilator.
 
-Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.3's ``make signoff`` at commit ``71d1e83`` (``runs/make_signoff.rst``), with this testbench.
+Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.4's ``make signoff`` at commit ``b595e67`` (``runs/make_signoff.rst``): the tile's on the base testbench and release 1.3's RTL, the changed top's (``cfg_top_eco``) on the patched testbench and RTL. The top's figures of release 1.3 are kept beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - coverage, top
-     - 99.7% of lines (677 of 679) and 98.1% of branches (303 of 309)
+   * - coverage, changed top
+     - 99.7% of lines (677 of 679) and 98.1% of branches (303 of 309), the same points as release 1.3's top
    * - coverage, tile
      - 100% of lines (259 of 259) and of branches (111 of 111)
-   * - mutants, top
-     - 29 of 30 caught over all modules (two more proved equivalent, one of them in the parser's write check), 19 of 20 in control logic, with the survivors of release 1.2
+   * - mutants, changed top
+     - 29 of 30 caught over all modules, 18 of 20 in control logic; survivors: the bad-header count's saturation and the tile 6 dictionary check, as in release 1.3, and the reader's ``request_sized`` never loaded (Release 1.4)
+   * - mutants, top, release 1.3
+     - 29 of 30 caught over all modules (two more proved equivalent, one of them in the parser's write check), 19 of 20 in control logic
    * - mutants, tile
-     - 29 of 30 caught over all modules (one more proved equivalent, and two set aside because they change only a clock gate's test pin, which the functional runs hold at 0), 19 of 20 in control logic
+     - 30 of 30 caught over all modules (one more proved equivalent, and two set aside because they change only a clock gate's test pin, which the functional runs hold at 0), 19 of 20 in control logic
    * - gatesim
-     - every run passes on the synthesized and the final netlist of each level, from three random starts and from all ones
+     - every run passes on the synthesized and the final netlist of each level, the changed top's among them, from three random starts and from all ones
 
 The lines that no run reaches at the top are the parser's ``default`` branch of its state machine, which no reachable state takes. No mutant of the hold survived: the ones drawn in the parser (the trailer never taken, the last beat count, the flit kind) are caught by ``mixed``, and the one drawn in the write check was proved by sign-off to change no output.
 
