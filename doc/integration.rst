@@ -6,6 +6,7 @@ It meets the configuration memory and the AXI4-Lite master at the south end of i
 Signal behaviour is specified in the interface note and is not repeated here.
 
 Layout figures in this note are from run top-37 with the tile of run tile-16, the layouts of release 1.3 at commit ``71d1e83``, rebuilt from a clean checkout, unless they name another run.
+Release 1.4's top (top-eco-1, ``make signoff`` at commit ``b595e67``) is that top with eleven nets rerouted on metal, and it gave the same timing, clock, power and drop figures in its sign-off and in our own checks (``runs/make_signoff.rst``), so the figures stand for it too.
 The clock figures were measured on that routed top, as described under Clocks.
 
 Changes in release 1.4
@@ -458,4 +459,4 @@ Open items
 * At FF the register domain's mean arrival is 13.8 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 1.5 ps ahead.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
-* Four mutants survive the testbench, two at the top and two in the tile, one of them new in release 1.3's draw (Verification).
+* Four mutants survive the testbenches of release 1.4, three at the changed top and one in the tile's control logic. Each is out of reach of the ports, one of them because revision 0x02 refuses every descriptor that it would need (Verification).
