@@ -3,7 +3,7 @@ Metal revision 0x02 on release 1.3's top
 
 Metal revision 0x02 refuses a ``DESC_PUSH`` whose ``DESC_BEATS`` is below 10 and reads ``ID`` as ``32'h4346_4702`` (specification, Metal revision 0x02).
 It is made on release 1.3's routed top by ``eco/cfg_top_eco.tcl``, which ``make eco-layout`` runs on a copy of ``build/cfg_top/flow/final.odb`` and ``final.spef``.
-The figures below are from the script's run in the working build on release 1.3's layouts (top-37 with tile-16, identical DEF for DEF to the release run), at 4 threads. A second run from the same files gave the same DEF, netlist and SPEF, byte for byte.
+The figures below are from the script's run in the working build on release 1.3's layouts (top-37 with tile-16, identical DEF for DEF to the release run), at 4 threads. A second run from the same files gave the same DEF, netlist and SPEF, byte for byte, and the runs in CI's clean checkout and in release 1.4's ``make signoff`` (commit ``b595e67``) gave the same DEF again, with the same log lines.
 
 The script finds every object by query and by name, and stops if one is not what the plan expects:
 
@@ -136,3 +136,10 @@ Frozen check
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=11
 
 The eleven rerouted nets are the plan's count, and the goals of the configuration hold ``nets_rerouted`` to it and the four cell counts to 0.
+
+In release 1.4's run
+--------------------
+
+``make signoff`` at commit ``b595e67`` (``runs/make_signoff.rst``) made the change on the top that it had just rebuilt and signed it off whole as ``cfg_top_eco``: SIGNOFF PASS, 31 checks passed.
+Its frozen check gave the figures above (5 of 5 items, ``nets_rerouted`` 11 against the goal's 11), ``equiv`` proved the changed netlist equal to the patched RTL synthesized again (6 of 6 items), and ``rtl`` compared it with the patched RTL (7 of 7 items, 84 of 21,540 points resting on random cycles, as for release 1.3's top).
+Sign-off's slack of the changed top is that of release 1.3's top: setup +6.3 ps at SS (``pe_write_ready[25]`` into tile 3) and hold +2.4 ps in ``shift`` at FF (``cm_rsp_data[281]`` into the skid buffer), and none of the paths that the change touched comes near them.
