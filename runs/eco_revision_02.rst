@@ -141,5 +141,5 @@ In release 1.4's run
 --------------------
 
 ``make signoff`` at commit ``b595e67`` (``runs/make_signoff.rst``) made the change on the top that it had just rebuilt and signed it off whole as ``cfg_top_eco``: SIGNOFF PASS, 31 checks passed.
-Its frozen check gave the figures above (5 of 5 items, ``nets_rerouted`` 11 against the goal's 11), ``equiv`` proved the changed netlist equal to the patched RTL synthesized again (6 of 6 items), and ``rtl`` compared it with the patched RTL (7 of 7 items, 84 of 21,540 points resting on random cycles, as for release 1.3's top).
+Its frozen check gave the figures above (5 of 5 items, ``nets_rerouted`` 11 against the goal's 11), ``equiv`` proved the changed netlist equal to the patched RTL synthesized again (6 of 6 items), and ``rtl`` compared it with the patched RTL (7 of 7 items, 84 of 21,540 points, the CRC's state, resting on 20,000 random cycles, against 88 for release 1.3's top).
 Sign-off's slack of the changed top is that of release 1.3's top: setup +6.3 ps at SS (``pe_write_ready[25]`` into tile 3) and hold +2.4 ps in ``shift`` at FF (``cm_rsp_data[281]`` into the skid buffer), and none of the paths that the change touched comes near them.
