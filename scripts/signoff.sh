@@ -106,6 +106,7 @@ done
 
 # RECORD
 python3 scripts/signoff_record.py --steps "$steps" --build "$build" --out "$record" --levels "${levels[@]}" --extra "$base_record" \
+  --no-excerpt eco-equivalence \
   || { echo "make signoff: the record could not be written"; failed=1; }
 
 echo

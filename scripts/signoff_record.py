@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=["cfg_tile", "cfg_top"])
     parser.add_argument("--extra", nargs="*", default=[], help="text files whose lines go into the record as they are")
+    parser.add_argument("--no-excerpt", nargs="*", default=[], help="steps whose logs are a tool's own output")
     args = parser.parse_args()
     levels = args.levels
 
@@ -121,6 +122,10 @@ def main():
 
     out += ["Log excerpts", "------------", ""]
     for name, verdict, seconds, log in steps:
+        if name in args.no_excerpt:
+            out.append(f"{name} ({verdict}, {seconds} s): the log holds the tool's own output alone, and is not quoted.")
+            out.append("")
+            continue
         out.append(f"{name} ({verdict}, {seconds} s)::")
         out.append("")
         out.extend("   " + line for line in excerpt(log, 6, KEEP_BUILD if name == "build" else KEEP))
