@@ -1,3 +1,57 @@
+Release 1.4
+===========
+
+Release 1.4 is commit ``b595e67``: release 1.3's base with metal revision 0x02 on the top (``runs/eco_revision_02.rst``).
+``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step in 4,219 s (``runs/make_signoff.rst``). It rebuilt release 1.3's layouts, whose final DEFs equal that release's sums, made the change on the top and signed off ``cfg_tile`` and ``cfg_top_eco``.
+In the same clone and build, ``signoff run signoff/cfg_tile.toml --release`` and then ``signoff run signoff/cfg_top_eco.toml --release`` ran whole, each into a folder of its own (``--out build/release/LEVEL``).
+The record check compared each with the ``runs/signoff.csv`` that the ``make signoff`` run had just renewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Not applicable
+     - Time
+   * - ``cfg_tile``
+     - SIGNOFF PASS
+     - 29
+     - frozen, macros, antenna, levels, faults
+     - 534 s
+   * - ``cfg_top_eco``
+     - SIGNOFF PASS
+     - 32
+     - antenna, faults
+     - 3,197 s
+
+The last lines of each run:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 532 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cfg_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+   PASS  drc          3 of 3 items passed, 1325 s
+   PASS  clocks       13 of 13 items passed, 3187 s
+   PASS  sdc          22 of 22 items passed, 3194 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfg_top_eco: 32 passed; not applicable: antenna, faults
+
+``cfg_top_eco`` passes the 31 checks of release 1.3's top and ``frozen`` besides, with its goals on the four cell counts and on ``nets_rerouted``, and ``rebuilt`` holds the committed list of changed connections and the marked spare list equal to those that the change wrote.
+The tile's run is release 1.3's with the base testbench's ``lane_reset`` added, and its mutant check catches 30 of 30 over all modules.
+
+What the release runs left out or estimated, beside the notes of release 1.3 below, which hold for both levels:
+
+* ``cfg_top_eco``'s ``rtl`` check rests 84 of its 21,540 compare points (the CRC's state) on 20,000 random cycles.
+* Its ``sdc`` check notes that the patched copy's design file names the copy's own file of the functional constraints, which the configuration's main mode names by its path in the project. The two files are the same, since ``constraints/`` is held as in release 1.3.
+* Its mutants were drawn from the patched RTL, so the draw differs from release 1.3's top. One survivor is new (verification note, Release 1.4).
+
 Release 1.3
 ===========
 
