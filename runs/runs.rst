@@ -591,7 +591,7 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - ``spares.rst``
    * - top-eco-1
      - top, metal revision 0x02 on top-37
-     - ``ab6af42``
+     - ``b595e67``
      - final, by the ECO script
      - 7.9
      - 0.0
