@@ -165,8 +165,8 @@ proc path_class {end} {
   if {$from eq "top"} { return top_to_tile }
   if {$to eq "top"} { return tile_to_top }
   if {$from ne $to} { return tile_to_tile }
-  foreach point [get_property $end points] {
-    if {[owner [get_full_name [get_property $point pin]]] ne $from} { return tile_to_tile }
+  foreach pin [[$end path] pins] {
+    if {[owner [get_full_name $pin]] ne $from} { return tile_to_tile }
   }
   return tile
 }
