@@ -339,6 +339,47 @@ Each row is a finding with its case and the fix taken.
      - The patched testbench moves those cases to descriptors of 10 beats or more and checks the refusals. The logic they reached is unchanged, and the base testbench keeps covering it on the base RTL in the tile's sign-off. The plan says so.
      - Both testbenches in ``make signoff``: the tile's sign-off on the base, ``cfg_top_eco``'s on the patched copy.
 
+Speed grade review
+------------------
+
+The plan of the 1.6 GHz grade (specification, Speed grades) answers five cases that were raised against the grade before it was written. They are rows 1 to 5.
+Once the plan was written, one reviewer who had no part in it read it against the requirements. The review covered ordinary operation, limits, errors and mode changes (resets, scan shift, the divided clock), and the timing, power and drop budgets. Each of its findings is a row from 6 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The tile's link, commit and abort inputs keep 666.7 - 20 - 400 = 246.7 ps at 1.5 GHz and use about 238 ps, 145 ps of it in hold buffers for the -25 ps minimum. With 400 ps carried over, 625 - 20 - 400 = 205 ps leaves about -33 ps (-33.3 ps measured on release 1.4), with no logic to move.
+     - serious
+     - The tile's own budgets are derived again from the top's real launch, hop, skew and derate, the same in picoseconds at both grades: 350 ps for these inputs, after flat timing read the top's side at 344 ps. "Budgets stay in ps" applies to the specification's port budgets at the top alone.
+     - The 1.6 GHz timing run of release 1.4's layouts; the tile's sign-off at both grades; flat timing at both grades.
+   * - 2
+     - The top's ``cm_rsp_data`` inputs into the skid buffer and ``pe_write_ready`` into the tiles keep about 625 - 20 - 300 - 65 = 240 ps at 1.6 GHz and use about 274 ps, so they miss by about 35 ps (-30.2 and -35.4 ps measured). No logic sits ahead of the register, the hold buffers for the minimum of 0 are already LVT, and SLVT buys about 5 ps on the buffers alone.
+     - serious
+     - The minimum of 0 stays at both grades. The fix is physical and in the cells: SLVT on the mux gates and buffers by path slack, the skid's and reader's port registers at their ports, hold cells chosen by their delay at SS against FF, the clock arrival at the port registers where a run shows a gain, and a shorter top insertion so that the derate costs less. If these cannot close the paths, the grade's port misses stay listed with their best figure.
+     - The same timing run; the top's sign-off at 1.6 GHz; flat timing.
+   * - 3
+     - AXI4-Lite ports lose 83.3 ps, not 41.7 ps: 1,333.3 - 20 - 650 = 663.3 ps becomes 1,250 - 20 - 650 = 580 ps.
+     - minor
+     - The plan says 83.3 ps, and the AXI4-Lite paths are checked against it (+52.5 ps on release 1.4 at 1.25 ns).
+     - The top's sign-off at 1.6 GHz.
+   * - 4
+     - "The write slot into the port's arbiter" contradicts the tile's design, where the grant uses the queue's registered fill level and ``pe_write_ready`` reaches only the queue's read side and the output registers.
+     - minor
+     - The plan names the path as the write slot's input buffer and its fan-out to the queue's read side and the 72 output enables (class T1).
+     - The tile's sign-off at 1.6 GHz; the locked testbench's write-slot runs.
+   * - 5
+     - The 1.6 GHz limits say "limits from the specification", and the specification stated only 1.5 GHz.
+     - minor
+     - The specification has a section on the grades (Speed grades) with the 1.6 GHz clocks, budgets and targets.
+     - Review of that section (rows from 6 on).
+
 Changes after the freeze
 ------------------------
 

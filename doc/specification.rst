@@ -392,3 +392,245 @@ Targets
 * The netlist after the change is equal to the patched RTL, in our own equivalence check and in sign-off's.
 
 Should the spares within reach not build a later change on metal alone, that is a fault of the base, and it is recorded as such, not mended by adding a cell.
+
+Speed grades
+------------
+
+The cluster is sold in two grades of the same silicon, sorted at test: the 1.5 GHz grade of the limits above, and a 1.6 GHz grade with the faster configuration memory part, 102.4 GB/s over 512 bits.
+One layout per level serves both grades, from release 1.5 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``axi_clk``
+     - ``scan_clk``
+     - Configuration memory
+   * - 1.5 GHz
+     - 666.7 ps
+     - 1,333.3 ps
+     - 5 ns
+     - 96 GB/s
+   * - 1.6 GHz
+     - 625.0 ps
+     - 1,250.0 ps
+     - 5 ns
+     - 102.4 GB/s
+
+Both grades are timed at the same corners (SS at 0.63 V and 100 C for setup), with 20 ps of setup and 8 ps of hold uncertainty and 5% derate early and late.
+The top's port budgets stay in picoseconds at both grades, because the neighbours are the same silicon at the same corner: configuration memory 300 ps each way, PE ports 235 ps, AXI4-Lite 650 ps, each with a minimum of 0.
+So every core-clock port path loses the whole 41.7 ps at 1.6 GHz, and every AXI4-Lite path loses 83.3 ps: 1,333.3 - 20 - 650 = 663.3 ps becomes 1,250 - 20 - 650 = 580 ps.
+
+What holds at both grades:
+
+* the cycle figures, counted as today: reload within 200 cycles and commit within 7;
+* the queue depth, the one-cycle port arbitration, ``LANES`` = 3, eight tiles and 64 PE ports;
+* the outline, the tile utilization band of 62 to 66%, the channels and the scan chains; scan shift stays at 200 MHz;
+* at most 25% SLVT cells, the 60 ps clock transition, and a static drop of at most 3% per rail at 1.25 times peak power. At 1.6 GHz, power and drop are measured with the peak workload at 625 ps.
+
+Release 1.5 carries metal revision 0x02's function in its RTL: ``DESC_PUSH`` is refused below 10 beats and ``ID`` reads ``32'h4346_4702`` in both grades, because software sees the same registers.
+The revision byte names the register behaviour, not the base, so a release 1.5 part and a release 1.4 part read the same ``ID``.
+The revision tie pairs and the spare groups stay, so the new base can take metal revisions of its own.
+
+Each level has one configuration for each grade: ``cfg_tile`` and ``cfg_top`` with the 1.5 GHz limits, and ``cfg_tile_1600`` and ``cfg_top_1600`` with the 1.6 GHz limits.
+Each configuration has its own design file, with the grade's clocks, and its own functional constraints. The layouts, views and spare lists are shared.
+The flow closes both layouts against the 1.6 GHz constraints. Setup is then met at 1.5 GHz with 41.7 ps more on every path, and hold does not depend on the period.
+
+Paths that miss at 625 ps on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any change, we timed release 1.4's layouts (commit ``b595e67``: the tile, and the top after metal revision 0x02) with the 1.6 GHz configurations, using sign-off's slack, electrical and clocks groups. We also ran flat timing in ``func`` at SS and FF with the 1.6 GHz constraints.
+The run record "1.6 GHz grade on release 1.4's layouts" lists the tables in full, from ``scripts/path_classes.py``.
+That script sorts each endpoint's worst path into a class by its start and end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Setup at SS, worst (ps)
+     - Endpoints that miss setup
+     - Hold at FF, worst (ps)
+   * - tile, with the 1.5 GHz link budget of 400 ps carried over
+     - -33.3
+     - 481 of 23,975
+     - +6.3
+   * - tile, with the budgets derived again (below)
+     - -27.7
+     - 348 of 23,975
+     - +6.3
+   * - top, with the tiles' timing views
+     - -35.4, and -29.0 on the tiles' minimum period
+     - 1,429 of 11,652
+     - +6.8 in ``func``, +2.4 in ``shift``
+   * - flat, top with eight tiles
+     - -32.8
+     - 3,323
+     - +7.9
+
+The classes that miss, and the ones nearest to missing, are below. Every class not listed keeps over 25 ps of setup at 625 ps, and every class keeps at least 6.3 ps of hold at FF. Hold does not move with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 10 10 54
+
+   * - #
+     - Class
+     - Worst (ps)
+     - Missing
+     - Cause
+   * - T1
+     - tile: PE ready into the write slot
+     - -27.7
+     - 323 of 608
+     - ``pe_write_ready`` passes a hold buffer (an RVT ``BUFx2``, 30 ps at SS, for the -10 ps minimum) and the input buffer. Then the load term ``!write_valid || write_ready`` (an ``OR2x6`` with fan-out 29, and a ``BUFx4f`` with 14) fans out to the queue's read side (``read_pointer``, ``queue_occupied``) and to the 72 enables of the slot and data registers. The mux ahead of each of those registers is an ``OR2``, an ``OA331`` and an inverter. The port registers' branch has no clock gate, so at SS they are clocked 50 ps ahead of the late-derated mean; 21 ps of that is derate.
+   * - T2
+     - tile: ingress and dispatch
+     - -17.2
+     - 12 of 5,164
+     - The ingress FIFO's ``read_select`` into the dispatch's dictionary count and lane base.
+   * - T3
+     - tile: lane credits and head select
+     - -10.6
+     - 13 of 3,975
+     - A lane's credit count into its head select.
+   * - T4
+     - tile: link, commit and abort inputs
+     - -33.3 with 400 ps, +36.7 with 330 ps
+     - 133 of 133 with 400 ps
+     - The tile's side is an input buffer, hold buffers for the -25 ps minimum and the register, about 238 ps at SS. There is no logic to move.
+   * - T5
+     - tile: minimum period seen from the top
+     - -29.0
+     - 8 of 8 tile clock pins
+     - The tile's view gives a minimum period of 654.0 ps: the worst path inside the tile, with the tile's own tree derated and no credit for the part that launch and capture share. That is 18.4 ps more than the tile's own timing shows for the same path (``credits`` into ``head_select``). Flat timing reads the same paths 18.4 ps worse than the tile alone.
+   * - P1
+     - top: PE ready into the tiles
+     - -35.4
+     - 59 of 64
+     - The port's input buffer in the edge strip, then the tile's view, which holds T1. Flat timing gives -31.9.
+   * - P2
+     - top: memory data into the skid buffer
+     - -30.2
+     - 671 of 957
+     - ``cm_rsp_data`` passes three LVT hold buffers (63 ps at SS) for the minimum of 0, which keeps only 6.8 ps of hold in ``func`` and 2.4 ps in ``shift`` at FF. Then come a ``BUFx4`` and the skid's two ``AO32`` mux gates. At SS the skid registers are clocked 75 ps ahead of the late-derated reference, and 52 ps of that is the 5% derate on each side of about 520 ps of insertion.
+   * - P3
+     - top: skid buffer to the transmitters
+     - -25.9
+     - 572 of 1,207
+     - The skid's head fans out to the eight transmitters' link data and credit checks, across the south band.
+   * - P4
+     - top: memory handshakes into the reader
+     - -20.9
+     - 60 of 75
+     - ``cm_rsp_valid`` into the reader's head counters, and ``cm_req_ready`` into its tail, through the port's buffer, a hold buffer and the counters' enables.
+   * - P5
+     - top: skid buffer
+     - -17.7
+     - 60 of 726
+     - The skid's head register back into itself, through its own mux.
+   * - P6
+     - top: reader address and load timer
+     - -9.6
+     - 7 of 239
+     - The reader's request address and the load timer's age counters.
+   * - P7
+     - top: register block on ``axi_clk``
+     - +15.3 inside, +52.5 at the AXI4-Lite ports
+     - 0
+     - The event records from the core domain into ``ABORTS``. The AXI4-Lite paths lose 83.3 ps and still pass.
+   * - P8
+     - top: parser, CRC and held beat
+     - +6.6
+     - 0
+     - The skid's head into the held beat.
+
+Fixes, at each class's cause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes are taken in three steps. Each step is one layout run at both levels, with a run record, before the next step is chosen.
+
+1. The flow closes at 625 ps, and SLVT is placed by path slack.
+
+   * Synthesis and both layouts take the 1.6 GHz constraints.
+   * A scripted step on the placed, clock-built and routed database swaps each RVT or LVT cell on a path that misses its target slack for its SLVT twin. SLVT cells have the same footprint, pins and wiring, so a routed database needs no new route.
+   * The step keeps a swap only where the path's endpoint keeps its hold margin at FF, and where the design's worst hold does not fall.
+   * It stops at 20% of the level's cells, which leaves room under the 25% limit, and the layout check measures the share against 25%.
+   * The target is the level's setup margin. In the tile, paths between the tile's own registers get 20 ps more, for T5.
+   * This step takes T1 to T3, P3, P5, P6 and the gates of P2 and P4. SLVT is about 15% faster than LVT at SS for the same cell (for ``BUFx2``, 20.8 against 24.8 ps at SS in the kit's tables), so a path of five or six gates gains 15 to 25 ps.
+2. Clocks and hold cells.
+
+   * The hold cells on the port paths of P2, P4 and T1 are chosen by their delay at SS against FF, and each is checked by its setup cost. The kit's tables give SS/FF delay ratios of 1.90 for RVT buffers, 1.76 for LVT and 1.65 for SLVT. So an SLVT hold buffer costs about 13% less setup at SS than an LVT one for the same hold at FF, and one ``HB`` delay cell can stand in for two or three buffers.
+   * The skid's and the reader's port registers are placed at their ports.
+   * The top's tree gets a shorter insertion. On a port path, each 100 ps of insertion costs about 10 ps of setup at SS and 10 ps of hold at FF, which is about 20 ps of hold buffering at SS.
+   * An earlier clock at the port registers themselves cuts more hold delay than it costs setup only where the hold buffers' ratio exceeds the clock's. With LVT buffers (1.76) against the tree's 1.6, that gain is small, so we move the clock arrival at the port registers only if a run shows the gain.
+   * Sign-off holds port registers within 30 ps of the mean arrival at every corner.
+3. Restructuring and pipeline registers, for what the first two steps leave.
+
+   * T1: the load term enters each output register's mux last, as a two-input select, after the read pointer's word select.
+   * P4: ``cm_rsp_valid`` enters the reader's counters last.
+   * P3: a register stage between the skid's head and the transmitters. Its cost is one cycle on every flit. The reload figure is 194 cycles today against 200, so it becomes 195. The commit figure counts from the last PE write, after the flit has passed, so it stays 6 against 7. The locked testbench's reload and commit checks cover it.
+   * P2 and the link inputs (T4) keep no logic ahead of their registers, so no restructuring applies there. The minimum input delay of 0 is kept at both grades.
+
+Any change that keeps every register is proved equal to release 1.4's RTL with metal revision 0x02 by our equivalence check.
+A change that adds a register is covered by the cycle budgets above and the locked testbench, and the verification note names the tests that reach it.
+If the grade still misses after three different steps, each with its run record, its misses stay listed in sign-off's pending list with the best figure and the limiting path. Release 1.5 then goes out with the 1.5 GHz grade signed off.
+
+Tile budgets and clock targets at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's own budgets (timing note, Tile budgets) are derived again from the top's real launch, hop, skew and derate. The top's side is the same silicon at both grades, so they are the same at both grades, in picoseconds:
+
+* Link, commit and abort inputs.
+
+  * The estimate for the top's side: 85 ps of clock-to-output at SS, about 90 ps for 200 um of M5 with one repeater, about 25 ps of port buffers and 25 ps of skew, which gives 225 ps. The 5% derate on each side of the top's share of the insertion, about 2 x 5% x 325 ps = 33 ps, brings it to 258 ps.
+  * Flat timing of release 1.4 at 625 ps reads the top's side higher, at 344 ps. The link inputs keep +22.7 ps there, against +36.7 ps in the tile alone with 330 ps.
+  * The budget is therefore 350 ps, which leaves the tile 625 - 20 - 350 = 255 ps for the 238 ps that it uses. Carrying over the 400 ps of 1.5 GHz would leave -33 ps.
+* ``link_credit``, ``done`` and ``done_error`` outputs: 400 ps, as before. Flat timing reads the top's side at 322 ps.
+* ``pe_write_ready``: 300 ps, as before: the top's 235 ps, 25 ps of skew and about 40 ps of derate. Flat timing reads 304 ps, and flat timing judges the sum at both grades.
+* PE outputs: 340 ps, up from 300 ps. Flat timing of release 1.4 reads the top's side of these paths at 335 ps, 35 ps over 300, from the derate on the top's share of the insertion.
+* Reset 300 ps, scan 200 ps and every minimum stay as they are.
+
+Clock tree targets at 625 ps:
+
+* Each level's skew to the other's mean arrival stays within 25 ps at every corner, and port registers within 30 ps of their level's mean arrival (sign-off's 5% of 625 ps is 31.25 ps).
+* Transition stays at 60 ps at every corner. That is 9.6% of the period, and it costs a register-to-register path at most 4 ps against a 40 ps edge.
+* The insertion of the top's registers, measured at FF by flat timing, is 322.8 ps on release 1.4. The target is at most 300 ps at FF and 480 ps at SS, which is the top of the plan's range of shares (Clocking and budgets, Clock delay shares).
+
+Power and drop at 1.6 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock for the same workload in cycles: a tile's 23.35 mW at 1.5 GHz becomes about 24.9 mW at 1.6 GHz.
+
+SLVT adds leakage. At TT, sign-off's power corner, an SLVT ``BUFx2`` leaks 13.7 nW, against 1.36 nW in LVT and 0.14 nW in RVT.
+If 20% of a tile's 30,000 logic cells go SLVT at about 20 nW each, that is about 0.12 mW a tile, and the whole tile leaks 0.011 mW today. So a tile comes to about 25.0 mW, against its goal of 28.8 mW at 1.6 GHz, and the cluster to about 233 mW.
+
+Static drop is linear in current, so each drop grows by the factor 1.067 plus the leakage. The estimates per instance at 1.25 times peak power, from release 1.4's report, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance and rail
+     - Release 1.4 at 1.5 GHz
+     - Estimate at 1.6 GHz
+     - Limit
+   * - ``u_tile7`` VSS, the worst
+     - 2.089%
+     - 2.23%
+     - 3%
+   * - ``u_tile4`` VDD
+     - 1.964%
+     - 2.10%
+     - 3%
+   * - the other tiles, per rail
+     - 0.90 to 1.73%
+     - 0.96 to 1.85%
+     - 3%
+   * - the spine's own cells, VSS
+     - 1.678%
+     - 1.79%
+     - 3%
+   * - sign-off's drop of the top alone
+     - 1.02%
+     - 1.09%
+     - 1.9% (the top's share)
