@@ -404,3 +404,6 @@ Each change to the RTL after its freeze (specification, RTL freeze), with the re
    * - ``310d3c8``
      - The read logic folds the ``ID`` value into its gates, so no change of metal alone can set the revision (specification, Spare cells).
      - ``ID[7:0]`` comes from a wrapper, ``cfg_revision``, of one high and one low tie cell for each bit, with the bit wired to one of them. The value stays ``0x4346_4701``.
+   * - the commit that adds this row
+     - Release 1.5 is a new all-layer base, which carries metal revision 0x02's function in its RTL (specification, Speed grades).
+     - Metal revision 0x02, folded in from release 1.4's patch: ``DESC_PUSH`` is refused when ``DESC_BEATS`` is below 10, and the revision wrapper wires bit 1 to its high tie and bit 0 to its low tie, so ``ID`` reads ``0x4346_4702``. The tie pairs stay.
