@@ -33,8 +33,6 @@ include scripts/signoff.mk
 include ci.mk
 include scripts/views.mk
 include scripts/eco_trial.mk
-include eco/eco.mk
-include tools/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

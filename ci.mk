@@ -7,7 +7,8 @@ SIGNOFF ?= signoff
 .PHONY: ci ci-layout
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -k -j3 ci-function-cfg_top ci-function-cfg_tile ci-layout ci-reset-x
+	$(MAKE) --no-print-directory -k -j3 ci-function-cfg_top ci-function-cfg_tile ci-function-cfg_top_1600 ci-function-cfg_tile_1600 \
+	  ci-layout ci-reset-x
 
 define ci_function
 ci-function-$(1):
@@ -17,6 +18,15 @@ ci-function-$(1):
 endef
 $(foreach level,cfg_tile cfg_top,$(eval $(call ci_function,$(level))))
 
+# The 1.6 GHz configurations share the RTL, coverage and mutants with the 1.5 GHz ones; their bench runs at 625 ps
+define ci_function_grade
+ci-function-$(1):
+	@mkdir -p $$(CI_OUT)
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench --out $$(CI_OUT)/function_$(1) \
+	  > $$(CI_OUT)/function_$(1).log 2>&1; status=$$$$?; cat $$(CI_OUT)/function_$(1).log; exit $$$$status
+endef
+$(foreach config,cfg_tile_1600 cfg_top_1600,$(eval $(call ci_function_grade,$(config))))
+
 # The four-state reset check on the RTL, and on copies that have lost a reset, where it must fail, and the proof
 # behind the reset synchronizers' exception in test mode
 .PHONY: ci-reset-x
@@ -24,10 +34,10 @@ ci-reset-x:
 	$(MAKE) --no-print-directory reset-x reset-x-cases prove-reset-bypass prove-reset-bypass-case prove-beat-writes prove-beat-writes-case
 
 # Each level is built once; its checks then run side by side, and a failing check stops none of the others.
-CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile equivalence-cfg_tile early-cfg_tile check-floorplan-cfg_tile scan-shift-cfg_tile scan-shift-cases \
+CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile equivalence-cfg_tile early-cfg_tile early-cfg_tile_1600 check-floorplan-cfg_tile scan-shift-cfg_tile scan-shift-cases \
                   stage-power-checks power-table-cases \
                   check-layout-cfg_tile check-layout-cases
-CI_TOP_CHECKS  := gate-cfg_top equivalence-cfg_top early-cfg_top check-floorplan-cfg_top check-floorplan-cases scan-shift-cfg_top \
+CI_TOP_CHECKS  := gate-cfg_top equivalence-cfg_top early-cfg_top early-cfg_top_1600 check-floorplan-cfg_top check-floorplan-cases scan-shift-cfg_top \
                   check-layout-cfg_top flat-timing flat-timing-cases clock-insertion-checks eco-trial
 .PHONY: ci-tile-built ci-top-built $(addprefix ci-,$(CI_TILE_CHECKS) $(CI_TOP_CHECKS))
 
@@ -73,24 +83,3 @@ readme-image:
 	@mkdir -p doc/images
 	DEF=$(BUILD)/cfg_top/flow/final.def MACRO_LEFS=$(BUILD)/cfg_tile/abstract/cfg_tile.lef IMAGE=$(abspath doc/images/layout.png) \
 	  VIEW=routing IMAGE_HEIGHT=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(BUILD)/readme_image.log 2>&1
-
-# METAL REVISION 0x02
-# Once the base top is routed: the patches, the ECO script (which stops on a router violation, an antenna, an
-# unrouted net or a negative slack), sign-off's lock, design, bench and frozen checks of the changed top, our
-# equivalence check of its netlist against the patched RTL, and the floorplan and GDS checks with their bad cases
-.PHONY: ci-eco ci-eco-built ci-eco-signoff ci-eco-checks
-ci-layout: ci-eco
-ci-eco: ci-eco-signoff ci-eco-checks
-
-ci-eco-built: ci-top-built
-	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory eco-layout
-
-ci-eco-signoff: ci-eco-built
-	@mkdir -p $(CI_OUT)
-	$(SIGNOFF) run signoff/cfg_top_eco.toml --only lock,design,bench,frozen --out $(CI_OUT)/eco_cfg_top \
-	  > $(CI_OUT)/eco_cfg_top.log 2>&1; status=$$?; cat $(CI_OUT)/eco_cfg_top.log; exit $$status
-
-ci-eco-checks: ci-eco-built
-	$(MAKE) --no-print-directory -k eco-equivalence eco-equivalence-case eco-check-floorplan-cfg_top eco-floorplan-case \
-	  eco-gds-layers eco-gds-layers-case

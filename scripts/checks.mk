@@ -34,9 +34,10 @@ check-floorplan-cfg_tile:
 CHECK_TILE_SCAN = CHECK_TILE_DEF=$(firstword $(wildcard $(BUILD)/cfg_tile/flow/final.def) $(BUILD)/cfg_tile/flow/placed.def) \
                   CHECK_TILE_LEFS="$(CHECK_KIT_LEFS)"
 
-# A metal-only change of the top names its list of changed connections and the revision it sets:
+# The base reads revision 0x02. A metal-only change of the top names its list of changed connections and the
+# revision it sets:
 # CHECK_TOP_CHANGE="CHECK_SPARES_USED=FILE CHECK_REVISION=0xNN"
-CHECK_TOP_CHANGE ?=
+CHECK_TOP_CHANGE ?= CHECK_REVISION=0x02
 
 check-floorplan-cfg_top: SHELL := /bin/bash
 check-floorplan-cfg_top:

@@ -1,6 +1,6 @@
 # METAL-ONLY ECO TRIAL
 # A change on the spare cells of each level's final layout, routed on a copy, and sign-off's frozen check against
-# that layout: the tile takes an inverter pair ahead of one register, the top moves ID[7:0] from 0x01 to 0x03.
+# that layout: the tile takes an inverter pair ahead of one register, the top moves ID[7:0] from 0x02 to 0x06.
 ECO_TRIAL_DIR  = $(BUILD)/eco_trial
 ECO_TRIAL_KEEP = ["base_layers", "placement"]
 

@@ -2,7 +2,7 @@ source [file join $::env(BLOCK_DIR) setup.tcl]
 
 # SETTINGS
 set register_name {g_port[3].u_port.queue_word0[20]}   ;# tile: the register that gets an inverter pair ahead of D
-set revision_bit 1                                      ;# top: the ID bit that moves to its high tie
+set revision_bit 2                                      ;# top: the ID bit that moves to its high tie
 set pair_cell INVx2                                     ;# spares of a group are named spare_gNN_CELL_k
 
 if {$flow::block eq "cfg_top"} {

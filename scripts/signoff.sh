@@ -1,6 +1,7 @@
 #!/bin/bash
-# Builds release 1.3's layouts and the metal revision 0x02 of its top, signs off the tile and the changed top whole,
-# then runs the project's own checks on them; only a pass of every step passes
+# Builds both levels' layouts once, signs off each level at both grades whole (cfg_tile, cfg_top at 1.5 GHz,
+# cfg_tile_1600, cfg_top_1600 at 1.6 GHz), then runs the project's own checks at both grades; only a pass of every
+# step passes
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,51 +52,31 @@ signoff_level() {
 }
 
 # BUILD
-# Synthesis, both layouts to GDS with scan, clock trees, routing and ECO stages, the tile's abstract and views,
-# the bump map and the hand-off views; then the patched copy, the metal-only change of the top, the patched RTL
-# synthesized again and the changed top's views
-build_targets=(synth-cfg_tile final-cfg_tile abstract-cfg_tile synth-cfg_top final-cfg_top bump-cfg_top views
-               eco-source eco-layout eco-synth eco-views)
+# Synthesis, both layouts to GDS with scan, clock trees, SLVT, routing and ECO stages, the tile's abstract and views,
+# the bump map and the hand-off views
+build_targets=(synth-cfg_tile final-cfg_tile abstract-cfg_tile synth-cfg_top final-cfg_top bump-cfg_top views)
 if step build "${make_cmd[@]}" "${build_targets[@]}"; then
   built=1
 else
   built=0
 fi
 
-# BASE
-# The base layouts against release 1.3's DEFs, and the check's bad case
-base_record=$out/base.txt
-base_check() {
-  { echo "Release 1.3's layouts"; echo "sha256sum -c eco/release_1.3.sha256 in $build:"; } > "$base_record"
-  "${make_cmd[@]}" eco-base | tee -a "$base_record"
-  local status=${PIPESTATUS[0]}
-  { echo "release 1.3's sums:"; cat eco/release_1.3.sha256; } >> "$base_record"
-  return "$status"
-}
-for check in base-release-1.3 eco-base-case; do
-  if [ $built = 1 ]; then
-    if [ $check = base-release-1.3 ]; then step "$check" base_check; else step "$check" "${make_cmd[@]}" "$check"; fi
-  else
-    not_run "$check" "the build failed"
-  fi
-done
-
 # SIGN-OFF
-levels=(cfg_tile cfg_top_eco)
-for level in "${levels[@]}"; do
+# The tile before the top, since the top's levels check reads the tile's run, and the grades in turn
+configs=(cfg_tile cfg_tile_1600 cfg_top cfg_top_1600)
+for config in "${configs[@]}"; do
   if [ $built = 1 ]; then
-    step "signoff-$level" signoff_level "$level"
+    step "signoff-$config" signoff_level "$config"
   else
-    not_run "signoff-$level" "the build failed"
+    not_run "signoff-$config" "the build failed"
   fi
 done
 
 # OWN CHECKS
-# The tile's in the base build, the changed top's in the patched copy with the ECO's build folder
-checks=(scan-shift-cfg_tile check-floorplan-cfg_tile check-layout-cfg_tile
-        eco-scan-shift-cfg_top eco-reset-x eco-reset-x-netlist eco-flat-timing eco-ir-report eco-check-bumps
-        eco-check-floorplan-cfg_top eco-floorplan-case eco-check-layout-cfg_top eco-prove-reset-bypass
-        eco-equivalence eco-equivalence-case eco-gds-layers eco-gds-layers-case)
+# Flat timing runs func at both grades, shift and capture; the IR report is at 1.25 times peak power at 1.6 GHz
+checks=(scan-shift-cfg_tile scan-shift-cfg_top reset-x reset-x-netlist flat-timing ir-report check-bumps
+        check-floorplan-cfg_tile check-floorplan-cfg_top check-layout-cfg_tile check-layout-cfg_top prove-reset-bypass
+        equivalence-cfg_tile equivalence-cfg_top)
 for check in "${checks[@]}"; do
   if [ $built = 1 ]; then
     step "$check" "${make_cmd[@]}" "$check"
@@ -105,14 +86,14 @@ for check in "${checks[@]}"; do
 done
 
 # RECORD
-python3 scripts/signoff_record.py --steps "$steps" --build "$build" --out "$record" --levels "${levels[@]}" --extra "$base_record" \
-  --no-excerpt eco-equivalence \
+python3 scripts/signoff_record.py --steps "$steps" --build "$build" --out "$record" --levels "${configs[@]}" \
+  --no-excerpt equivalence-cfg_tile equivalence-cfg_top \
   || { echo "make signoff: the record could not be written"; failed=1; }
 
 echo
 awk -F'\t' '{ printf "%-26s %-5s %6s s  %s\n", $1, $2, $3, $4 }' "$steps"
 if [ $failed = 0 ]; then
-  echo "make signoff: PASS, cfg_tile and cfg_top_eco SIGNOFF PASS and every own check passed"
+  echo "make signoff: PASS, all four configurations SIGNOFF PASS and every own check passed"
 else
   echo "make signoff: FAIL, see $out/logs"
 fi
