@@ -1,7 +1,7 @@
 Clocking and budgets
 ====================
 
-Both levels run on one core clock, ``clk``, at 1.5 GHz.
+Both levels run on one core clock, ``clk``, at 1.5 GHz, or at 1.6 GHz in the faster grade (specification, Speed grades).
 The top also has the register clock ``axi_clk`` at half that rate, and in test both are replaced by ``scan_clk``.
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold.
 This note gives the constraints of both levels, the share of clock delay that each level may take, and how every port budget follows from the specification's limits.
@@ -37,10 +37,24 @@ Clocks
      - shift
      - 5000 ps
      - port ``clk``, which carries ``scan_clk``
+   * - ``clk``
+     - top, tile
+     - func at 1.6 GHz, and the layout flow
+     - 625.0 ps
+     - port ``clk``
+   * - ``axi_clk``
+     - top
+     - func at 1.6 GHz, and the layout flow
+     - 1250.0 ps
+     - port ``axi_clk``
 
 The core clock is written as 666.665 ps, 5 fs under the specification's period, so that two of its cycles equal one ``axi_clk`` cycle exactly.
 With 666.67 ps the timer finds an ``axi_clk`` edge 0.01 ps ahead of a ``clk`` edge, and times every path from the register domain to the core in that window.
 ``axi_clk`` rises with every second ``clk`` edge, so paths between the two clocks are timed as ordinary paths and need no exception.
+At 1.6 GHz both periods are exact in picoseconds.
+
+Each grade has its own functional constraints at each level: ``cfg_tile_func.sdc`` and ``cfg_top_func.sdc`` at 1.5 GHz, and ``cfg_tile_1600_func.sdc`` and ``cfg_top_1600_func.sdc`` at 1.6 GHz, which differ only in the periods.
+The layout flow's constraints (``*_flow.sdc``) and synthesis take the 1.6 GHz periods, so one layout per level meets both grades. The shift and capture constraints run on the 5 ns scan clock and serve both grades.
 
 Every clock has 20 ps of setup and 8 ps of hold uncertainty in every mode.
 Cells and nets are derated by 5%, early and late.
@@ -152,7 +166,7 @@ Tile budgets
      -
    * - ``link_valid``, ``link_kind``, ``link_data``, ``commit``, ``abort``
      - registers in the spine, up to 200 um away
-     - -25, 400 ps
+     - -25, 350 ps
      -
    * - ``link_credit``, ``done``, ``done_error``
      - registers in the spine, up to 200 um away
@@ -165,7 +179,7 @@ Tile budgets
    * - ``pe_write_valid``, ``pe_write_slot``, ``pe_write_data``, ``pe_commit``
      - PE
      -
-     - -25, 300 ps
+     - -25, 340 ps
    * - ``scan_in``, ``scan_out``
      - the top's scan ports, static in functional use
      - -25, 200 ps
@@ -174,6 +188,8 @@ Tile budgets
      -
      - -25 (-10 for ``pe_write_ready``), 1500 ps
      - -25, 1500 ps
+
+The budgets are the same in picoseconds at both grades, because the top's side of each port is the same silicon. Release 1.5 derived them again at 625 ps (specification, Speed grades): the link, commit and abort inputs fell from 400 to 350 ps and the PE outputs rose from 300 to 340 ps, each to the top's side as flat timing of release 1.4 read it at 625 ps (344 and 335 ps). The paragraphs below give the estimates from which the first budgets came.
 
 Spine links. Each hop between a tile and a spine register must fit one cycle over about 200 um of wire.
 On the top's side a ``DFFHQNx1`` takes 85 ps from clock to output at SS, 200 um of M5 with one repeater takes about 90 ps, and the port buffers about 25 ps.

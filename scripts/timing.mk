@@ -1,13 +1,16 @@
 # FLAT TIMING
-# The top with its eight tiles as routed netlists and parasitics, one session for each mode and corner.
+# The top with its eight tiles as routed netlists and parasitics, one session for each mode and corner, with func at
+# both grades (func_1600 reads the 1.6 GHz grade's constraints); shift and capture run on the 5 ns scan clock alone.
 # The layouts are copied first, so that every session reads one set even while a level is being rebuilt.
 FLAT_OUT     = $(BUILD)/flat_timing
 FLAT_INPUTS  = $(FLAT_OUT)/inputs
-FLAT_CASES   = func shift capture
+FLAT_CASES   = func func_1600 shift capture
 FLAT_CORNERS = slow fast
 FLAT_JOBS    ?= 2
 FLAT_THREADS ?= $(THREADS)
 FLAT_RUNS    = $(foreach case,$(FLAT_CASES),$(foreach corner,$(FLAT_CORNERS),$(case)-$(corner)))
+
+flat_sdc     = $(if $(filter func_1600,$1),constraints/cfg_top_1600_func.sdc,constraints/cfg_top_$1.sdc)
 
 .PHONY: flat-timing flat-timing-inputs flat-timing-cases $(addprefix flat-timing-,$(FLAT_RUNS))
 
@@ -60,7 +63,7 @@ flat-timing: flat-timing-inputs
 	test $$passed -eq $(words $(FLAT_RUNS))
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
-	$(call flat_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),constraints/cfg_top_$(firstword $(subst -, ,$*)).sdc,$(FLAT_OUT)/$*)
+	$(call flat_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(call flat_sdc,$(firstword $(subst -, ,$*))),$(FLAT_OUT)/$*)
 
 # BAD CASES
 # Each must fail, and for its own reason: both clocks tightened by a third at the fast corner, a tile parasitics

@@ -7,8 +7,9 @@ VIEWS_WORK    ?= $(BUILD)/views_work
 VIEWS_LAYOUT  ?= $(BUILD)
 VIEW_LEVELS   := cfg_tile cfg_top
 VIEW_CORNERS  := slow typical fast
-VIEW_MODES_cfg_tile := func shift
-VIEW_MODES_cfg_top  := func shift capture
+# Each grade's functional constraints: func at 1.5 GHz, 1600_func at 1.6 GHz
+VIEW_MODES_cfg_tile := func 1600_func shift
+VIEW_MODES_cfg_top  := func 1600_func shift capture
 
 # Timing views take each level's layout constraints, as the tile's abstract does
 VIEW_SDC_cfg_tile = $(cfg_tile_SDC)
