@@ -343,7 +343,9 @@ Speed grade review
 ------------------
 
 The plan of the 1.6 GHz grade (specification, Speed grades) answers five cases that were raised against the grade before it was written. They are rows 1 to 5.
-Once the plan was written, one reviewer who had no part in it read it against the requirements. The review covered ordinary operation, limits, errors and mode changes (resets, scan shift, the divided clock), and the timing, power and drop budgets. Each of its findings is a row from 6 on.
+Once the plan was written, one reviewer who had no part in it read it against the requirements. The review covered ordinary operation, limits, errors and mode changes (resets, scan shift, the divided clock), and the timing, power and drop budgets. The reviewer also read release 1.4's timing reports at 625 ps and the kit's Liberty tables with small scripts of its own.
+It found three serious, five moderate and four minor faults, each a row from 6 on.
+It also worked these cases with no fault: the AXI4-Lite paths at 580 ps; exact periods at 625 and 1,250 ps; the 600 ps reset bound; commit staying at 6 with a stage; reload at 195 with a full-rate stage; power and drop at 1.6 GHz; the clock transition at 9.6% of the period; port register skew against 31.25 ps; the 1.5 GHz grade on the same layout; abutting threshold flavours; the PE output and spine output budgets; scan at 200 MHz; and capture.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +381,66 @@ Once the plan was written, one reviewer who had no part in it read it against th
      - minor
      - The specification has a section on the grades (Speed grades) with the 1.6 GHz clocks, budgets and targets.
      - Review of that section (rows from 6 on).
+   * - 6
+     - Both top configurations named one tile without its sign-off run, and sign-off then takes the newest tile report on the same GDS. ``cfg_top_1600`` could pass its levels check, and take 23.35 mW tiles for power and drop, on the 1.5 GHz tile's run while ``cfg_tile_1600`` fails, or a failing ``cfg_tile_1600`` could fail the 1.5 GHz top.
+     - serious
+     - The tile's entry moves out of the shared file into each grade's configuration, with the report of the same grade's tile run.
+     - The levels check and macro power of each top run in ``make signoff``, which signs off both tile configurations first.
+   * - 7
+     - The memory data class (P2) cannot close by SLVT and clocks alone. Its ``BUFx4`` also feeds the ``second_data`` branch, which keeps 2.4 ps of hold in ``shift`` at FF with no hold buffer, so an SLVT swap is refused there. SLVT on the two ``AO32`` gates, SLVT hold buffers, a shorter insertion and an earlier skid clock add up to about 34 ps, with 9 ps of FF hold given up. The plan also said that no logic sits ahead of P2's registers, while its own row lists the skid's two-gate load mux.
+     - serious
+     - The plan says that the skid's mux stands ahead of its registers. Step 3 gains an input register for P2 that always loads (no enable, no mux) and takes ``cm_rsp_data``, its valid and the reader's marks, with the skid grown to three entries so that ``cm_rsp_ready`` stays registered. Its cost is one cycle of reload, about 1,060 flops, four more top scan chains and about 1 to 2 mW. It is taken if the first two steps leave P2 short.
+     - A layout run with P2's setup at SS and hold at FF in ``func`` and ``shift`` in its run record; the locked testbench's reload and commit figures.
+   * - 8
+     - A register stage in P3 sits inside the transmitters' one-cycle credit loop. If it registers the transmitters' load, send and data, the credit count falls a cycle late. A held writing beat and a padding beat to the same tile group in consecutive cycles would then spend the credit reserved for the end flit, and with a write slot withheld the end flit waits up to about 9 cycles, so commit passes 7.
+     - serious
+     - If P3 needs a stage, it is a register after the skid: the beat with its parity, marks, age and quiet flag, and its write flag computed into it. The parser decides from the registered flag, so the credit count stays one-cycle and the loop is unchanged. The stage's valid resets with ``rst_n``, and its quiet flag follows the link reset every cycle as the skid's does.
+     - The protocol model with the stage, the locked testbench's commit figure and its reset runs; the testbench cannot gain the case in this release, so the model carries it.
+   * - 9
+     - The top's 5,175 scan flops fill 14 chains. A stage of about 530 flops makes 407.5 flops a chain, over the 400 limit.
+     - moderate
+     - Any added register brings the top's chain count with it: 15 chains with the P3 stage, 18 with the P2 register as well, each within 5% of the tiles' 372 to 374 flops.
+     - The scan shift check and the floorplan check's chain lengths.
+   * - 10
+     - The tile's link, commit and abort maximum drops to 350 ps, only 6 ps over the top's side in flat timing, while the tile spends about 145 ps at SS on four hold buffers for a minimum of -25 ps that nothing derives. Flat timing reads +178.6 ps of hold on the link pins and +262.8 ps on commit and abort.
+     - moderate
+     - The minimum is derived like the maximum: the top's launch at FF (a spine flop's clock-to-output and the port buffers, over 40 ps) less the 25 ps of skew gives +15 ps, in ``func`` and ``shift``, so the hold buffers go. The maximum stays at 350 ps.
+     - The tile's sign-off at both grades; flat timing's link, commit and abort rows in ``func``, ``shift`` and capture; the top's hold with the new views.
+   * - 11
+     - ``pe_write_ready``'s 300 ps is under what the top uses: flat timing reads 304 ps, and the top's sign-off through the tile's view read P1 7.7 ps worse than the tile alone (-35.4 against -27.7 ps). A tile that signs off with 0 to 7 ps on T1 fails P1 at the top.
+     - moderate
+     - 310 ps at both grades.
+     - The tile's sign-off, the top's P1 class and flat timing's PE ready row, at both grades.
+   * - 12
+     - The 20 ps aimed for in the tile's own register paths covers the measured 18.4 ps by 1.6 ps, while the loss without the shared-path credit is a tenth of each path's shared insertion, up to 21 to 23 ps on one leaf buffer. Flat timing already credits 53.1 ps of shared path on the ``credits`` to ``head_select`` path, so the plan's stated cause does not explain flat timing's 18.4 ps.
+     - moderate
+     - The flow aims for 25 ps, and the view is judged itself: ``make check-tile-view`` fails when the slow view's minimum period exceeds 615 ps (625 ps less 10), and a copy at 700 ps must fail (``check-tile-view-case``). The cause of flat timing's figure stays open until a run reads it.
+     - ``check-tile-view`` and its case in CI and in ``make signoff``; the top's ``min_period`` item; flat timing's tile-to-tile row.
+   * - 13
+     - The skid registers sit a median 85 um (up to 138 um) from their pins, among the CRC, the transmitters and the held beat. Moving the 1,024 of them to the south edge lengthens the paths from the skid into the held beat (P8, +6.6 ps), the transmitters (P3) and the CRC.
+     - moderate
+     - The skid's placement is not moved alone. The input register of row 7 is preferred, and a placement trial, if one is made, records P3, P5, P8 and the CRC classes.
+     - The run record of the layout step that takes P2.
+   * - 14
+     - A shorter top insertion is small and risks the clock transition: the top's clock slew at SS is already 54.6 ps against 60, and the tree keeps 120 um spans for it. The insertion cannot fall below about 245 ps (farthest tile pin) plus the tile's 217 ps, so P2 and P4 gain at most about 4 ps. The plan's target of 300 ps at FF, "the top of the plan's range", is wrong: that range ends at 260 ps.
+     - minor
+     - The plan states the gain of at most about 4 ps, and the target becomes no more insertion than release 1.4's, with the clock transition checked at every corner.
+     - The own clock transition check at SS and FF, and sign-off's clock slew, on each layout.
+   * - 15
+     - The tile stands 0.4 points under its 66% edge (65.6%), and upsizing in the repair at 625 ps was not sized.
+     - minor
+     - SLVT by slack comes before upsizing on the port paths, and the floorplan check reads the utilization of each layout at 625 ps. Three spare columns in place of four would give back 18 um2 if needed.
+     - The floorplan check on each tile layout.
+   * - 16
+     - The run record of the timing at 625 ps named the clocks group of the top's run, which had not ended when the record was written, so there was no port skew or clock slew at 625 ps.
+     - minor
+     - The record says what that run gave and when its clocks group ended.
+     - The run record "1.6 GHz grade on release 1.4's layouts".
+   * - 17
+     - Text: "every class keeps at least 6.3 ps of hold" while P2 keeps 2.4 ps in ``shift``. The plan offered ``HB`` delay cells, which the flow bars (``*xp*``) and whose SS/FF delay ratio (2.1 to 2.2 in RVT, 1.85 in SLVT) is no better than ``BUFx2``'s. The routed SLVT step could swap a launching flop, while every flop is RVT by the specification.
+     - minor
+     - The text says 6.3 ps in ``func`` and 2.4 ps in ``shift``, the ``HB`` cells are dropped, and the routed SLVT step leaves flops, latches and clock gates as they are.
+     - The specification's Speed grades section; the layout check's cell counts.
 
 Changes after the freeze
 ------------------------

@@ -468,7 +468,7 @@ That script sorts each endpoint's worst path into a class by its start and end.
      - 3,323
      - +7.9
 
-The classes that miss, and the ones nearest to missing, are below. Every class not listed keeps over 25 ps of setup at 625 ps, and every class keeps at least 6.3 ps of hold at FF. Hold does not move with the period.
+The classes that miss, and the ones nearest to missing, are below. Every class not listed keeps over 25 ps of setup at 625 ps. Every class keeps at least 6.3 ps of hold at FF in ``func``, and P2 keeps 2.4 ps in ``shift``. Hold does not move with the period.
 
 .. list-table::
    :header-rows: 1
@@ -556,13 +556,14 @@ The fixes are taken in three steps. Each step is one layout run at both levels, 
    * A scripted step on the placed, clock-built and routed database swaps each RVT or LVT cell on a path that misses its target slack for its SLVT twin. SLVT cells have the same footprint, pins and wiring, so a routed database needs no new route.
    * The step keeps a swap only where the path's endpoint keeps its hold margin at FF, and where the design's worst hold does not fall.
    * It stops at 20% of the level's cells, which leaves room under the 25% limit, and the layout check measures the share against 25%.
-   * The target is the level's setup margin. In the tile, paths between the tile's own registers get 20 ps more, for T5.
+   * The target is the level's setup margin. In the tile, paths between the tile's own registers aim for 25 ps, for T5, and the tile's slow view is judged itself: its minimum period must stay 10 ps under 625 ps (``make check-tile-view``).
+   * Flops, latches and clock gates stay RVT, as the specification gives them.
    * This step takes T1 to T3, P3, P5, P6 and the gates of P2 and P4. SLVT is about 15% faster than LVT at SS for the same cell (for ``BUFx2``, 20.8 against 24.8 ps at SS in the kit's tables), so a path of five or six gates gains 15 to 25 ps.
 2. Clocks and hold cells.
 
-   * The hold cells on the port paths of P2, P4 and T1 are chosen by their delay at SS against FF, and each is checked by its setup cost. The kit's tables give SS/FF delay ratios of 1.90 for RVT buffers, 1.76 for LVT and 1.65 for SLVT. So an SLVT hold buffer costs about 13% less setup at SS than an LVT one for the same hold at FF, and one ``HB`` delay cell can stand in for two or three buffers.
-   * The skid's and the reader's port registers are placed at their ports.
-   * The top's tree gets a shorter insertion. On a port path, each 100 ps of insertion costs about 10 ps of setup at SS and 10 ps of hold at FF, which is about 20 ps of hold buffering at SS.
+   * The hold cells on the port paths of P2, P4 and T1 are chosen by their delay at SS against FF, and each is checked by its setup cost. The kit's tables give SS/FF delay ratios of 1.90 for RVT buffers, 1.76 for LVT and 1.65 for SLVT. So an SLVT hold buffer costs about 13% less setup at SS than an LVT one for the same hold at FF. The kit's ``HB`` delay cells do no better (2.1 to 2.2 in RVT) and stay barred.
+   * The skid's placement is not moved alone, since its registers also feed the held beat (P8), the transmitters (P3) and the CRC (Design review, Speed grade review, row 13).
+   * The top's tree gets no more insertion than release 1.4's. On a port path, each 100 ps of insertion costs about 10 ps of setup at SS and 10 ps of hold at FF, but the insertion cannot fall below about 245 ps to the farthest tile pin plus the tile's 217 ps, and the top's clock transition is already 54.6 ps at SS, so this gains P2 and P4 at most about 4 ps.
    * An earlier clock at the port registers themselves cuts more hold delay than it costs setup only where the hold buffers' ratio exceeds the clock's. With LVT buffers (1.76) against the tree's 1.6, that gain is small, so we move the clock arrival at the port registers only if a run shows the gain.
    * Sign-off holds port registers within 30 ps of the mean arrival at every corner.
 3. Restructuring and pipeline registers, for what the first two steps leave.
@@ -570,7 +571,9 @@ The fixes are taken in three steps. Each step is one layout run at both levels, 
    * T1: the load term enters each output register's mux last, as a two-input select, after the read pointer's word select.
    * P4: ``cm_rsp_valid`` enters the reader's counters last.
    * P3: a register stage between the skid's head and the transmitters. Its cost is one cycle on every flit. The reload figure is 194 cycles today against 200, so it becomes 195. The commit figure counts from the last PE write, after the flit has passed, so it stays 6 against 7. The locked testbench's reload and commit checks cover it.
-   * P2 and the link inputs (T4) keep no logic ahead of their registers, so no restructuring applies there. The minimum input delay of 0 is kept at both grades.
+   * P2: the skid's two-gate load mux stands between the port and its registers. An input register that always loads, with no enable and no mux, takes ``cm_rsp_data``, its valid and the reader's marks, and the skid grows to three entries so that ``cm_rsp_ready`` stays registered. The port path is then the port buffer and the hold padding, about 105 ps at SS against about 210 ps. It costs a cycle of reload (196 with the P3 stage as well, against 200), about 1,060 flops, four more top scan chains (18, so that no chain passes 400 flops) and about 1 to 2 mW. The minimum input delay of 0 is kept at both grades.
+   * P3: if a stage is needed, it is a register after the skid that holds the beat with its parity, marks, age and quiet flag, and its write flag computed in. The parser decides from that registered flag, so the transmitters' credit count stays one-cycle (Design review, Speed grade review, row 8).
+   * The link inputs (T4) have no logic ahead of their registers. Their minimum is derived again instead (below), which takes their hold buffers away.
 
 Any change that keeps every register is proved equal to release 1.4's RTL with metal revision 0x02 by our equivalence check.
 A change that adds a register is covered by the cycle budgets above and the locked testbench, and the verification note names the tests that reach it.
@@ -587,7 +590,8 @@ The tile's own budgets (timing note, Tile budgets) are derived again from the to
   * Flat timing of release 1.4 at 625 ps reads the top's side higher, at 344 ps. The link inputs keep +22.7 ps there, against +36.7 ps in the tile alone with 330 ps.
   * The budget is therefore 350 ps, which leaves the tile 625 - 20 - 350 = 255 ps for the 238 ps that it uses. Carrying over the 400 ps of 1.5 GHz would leave -33 ps.
 * ``link_credit``, ``done`` and ``done_error`` outputs: 400 ps, as before. Flat timing reads the top's side at 322 ps.
-* ``pe_write_ready``: 300 ps, as before: the top's 235 ps, 25 ps of skew and about 40 ps of derate. Flat timing reads 304 ps, and flat timing judges the sum at both grades.
+* The minimum of the link, commit and abort inputs is derived like the maximum: the top's launch at FF (a spine flop's clock-to-output and the port buffers, over 40 ps) less the 25 ps of skew gives +15 ps, in ``func`` and ``shift``. The -25 ps of the first budgets was not derived, and it cost the tile four hold buffers, about 145 ps at SS, on each of these inputs.
+* ``pe_write_ready``: 310 ps, up from 300 ps: the top's 235 ps, 25 ps of skew and about 40 ps of derate, and flat timing reads 304 ps, while the top's sign-off through the tile's view read P1 7.7 ps worse than the tile alone.
 * PE outputs: 340 ps, up from 300 ps. Flat timing of release 1.4 reads the top's side of these paths at 335 ps, 35 ps over 300, from the derate on the top's share of the insertion.
 * Reset 300 ps, scan 200 ps and every minimum stay as they are.
 
@@ -595,7 +599,7 @@ Clock tree targets at 625 ps:
 
 * Each level's skew to the other's mean arrival stays within 25 ps at every corner, and port registers within 30 ps of their level's mean arrival (sign-off's 5% of 625 ps is 31.25 ps).
 * Transition stays at 60 ps at every corner. That is 9.6% of the period, and it costs a register-to-register path at most 4 ps against a 40 ps edge.
-* The insertion of the top's registers, measured at FF by flat timing, is 322.8 ps on release 1.4. The target is at most 300 ps at FF and 480 ps at SS, which is the top of the plan's range of shares (Clocking and budgets, Clock delay shares).
+* The insertion of the top's registers, measured at FF by flat timing, is 322.8 ps on release 1.4, over the 185 to 260 ps of the plan's shares (Clocking and budgets, Clock delay shares). The target is no more than release 1.4's, since a shorter tree gains little (step 2).
 
 Power and drop at 1.6 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -166,7 +166,7 @@ Tile budgets
      -
    * - ``link_valid``, ``link_kind``, ``link_data``, ``commit``, ``abort``
      - registers in the spine, up to 200 um away
-     - -25, 350 ps
+     - 15, 350 ps
      -
    * - ``link_credit``, ``done``, ``done_error``
      - registers in the spine, up to 200 um away
@@ -174,7 +174,7 @@ Tile budgets
      - -25, 400 ps
    * - ``pe_write_ready``
      - PE
-     - -10, 300 ps
+     - -10, 310 ps
      -
    * - ``pe_write_valid``, ``pe_write_slot``, ``pe_write_data``, ``pe_commit``
      - PE
@@ -186,10 +186,16 @@ Tile budgets
      - -25, 200 ps
    * - every port in ``shift``
      -
-     - -25 (-10 for ``pe_write_ready``), 1500 ps
+     - -25 (-10 for ``pe_write_ready``, +15 for the link, commit and abort inputs), 1500 ps
      - -25, 1500 ps
 
-The budgets are the same in picoseconds at both grades, because the top's side of each port is the same silicon. Release 1.5 derived them again at 625 ps (specification, Speed grades): the link, commit and abort inputs fell from 400 to 350 ps and the PE outputs rose from 300 to 340 ps, each to the top's side as flat timing of release 1.4 read it at 625 ps (344 and 335 ps). The paragraphs below give the estimates from which the first budgets came.
+The budgets are the same in picoseconds at both grades, because the top's side of each port is the same silicon. Release 1.5 derived them again at 625 ps (specification, Speed grades):
+
+* the link, commit and abort inputs fell from 400 to 350 ps, and the PE outputs rose from 300 to 340 ps, each to the top's side as flat timing of release 1.4 read it at 625 ps (344 and 335 ps);
+* ``pe_write_ready`` rose from 300 to 310 ps, over the 304 ps that flat timing read;
+* the link, commit and abort minimum rose from -25 to +15 ps, in ``func`` and ``shift``: the top launches these from spine flops whose clock-to-output and port buffers take over 40 ps at FF, less the 25 ps of skew. The -25 ps had cost each of these inputs about 145 ps of hold buffers at SS.
+
+The paragraphs below give the estimates from which the first budgets came.
 
 Spine links. Each hop between a tile and a spine register must fit one cycle over about 200 um of wire.
 On the top's side a ``DFFHQNx1`` takes 85 ps from clock to output at SS, 200 um of M5 with one repeater takes about 90 ps, and the port buffers about 25 ps.
@@ -207,7 +213,7 @@ The channel between the tile and the die edge is at most 10 um, so the top adds 
 
 Scan. In ``func`` the chains are idle but still timed.
 The top gives its scan ports 200 ps, the route to the farthest tile is about 450 um (about 200 ps at SS), and with the skew that is 425 ps, inside the tile's 450 ps.
-In ``shift`` the top gives each port 1000 ps of the 5 ns cycle, and the tile's 1500 ps leave 475 ps for the route. The minimum delays are those of ``func`` (-10 ps for ``pe_write_ready``, -25 ps for the rest).
+In ``shift`` the top gives each port 1000 ps of the 5 ns cycle, and the tile's 1500 ps leave 475 ps for the route. The minimum delays are those of ``func`` (-10 ps for ``pe_write_ready``, +15 ps for the link, commit and abort inputs, -25 ps for the rest).
 
 Top budgets
 -----------
