@@ -20,7 +20,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.015, 0.350]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -35,21 +35,21 @@ load_ff = 4.0
 [[timing.port]]
 name = "commit"
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.015, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "abort"
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.015, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "pe_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.310]
 output_ns = [0.0, 0.340]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -71,7 +71,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 1.500]
+input_ns = [0.015, 1.500]
 output_ns = [0.0, 1.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

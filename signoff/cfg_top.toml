@@ -9,3 +9,12 @@ sdc = ["constraints/cfg_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cfg_top_shift.sdc"]
+
+# The tile, by its views, which hold delays and checks alone and serve both grades, and by its sign-off run at this
+# grade, whose power and verdict the top takes
+[[macro]]
+name = "cfg_tile"
+lef = "build/cfg_tile/abstract/cfg_tile.lef"
+gds = "build/cfg_tile/flow/final.gds"
+lib = { slow = "build/cfg_tile/abstract/cfg_tile_slow.lib", typical = "build/cfg_tile/abstract/cfg_tile_typical.lib", fast = "build/cfg_tile/abstract/cfg_tile_fast.lib" }
+report = "build/signoff/cfg_tile/report.json"

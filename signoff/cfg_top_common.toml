@@ -1,19 +1,12 @@
-# Configuration loader top: what both grades share, one layout with the tiles' views and the spare list.
-# signoff/cfg_top.toml (1.5 GHz) and signoff/cfg_top_1600.toml (1.6 GHz) add the grade's limits, design file and
-# functional constraints.
+# Configuration loader top: what both grades share, one layout and its spare list.
+# signoff/cfg_top.toml (1.5 GHz) and signoff/cfg_top_1600.toml (1.6 GHz) add the grade's limits, design file,
+# functional constraints and the tile with its own grade's sign-off run.
 related_clocks = [["clk", "axi_clk"]]   # axi_clk is divided from clk outside, edges aligned
 
 [files]
 synth = "build/cfg_top/synth/synth.v"
 def = "build/cfg_top/flow/final.def"
 gds = "build/cfg_top/flow/final.gds"
-
-# The tile's views hold delays and checks alone, so the same views serve both grades
-[[macro]]
-name = "cfg_tile"
-lef = "build/cfg_tile/abstract/cfg_tile.lef"
-gds = "build/cfg_tile/flow/final.gds"
-lib = { slow = "build/cfg_tile/abstract/cfg_tile_slow.lib", typical = "build/cfg_tile/abstract/cfg_tile_typical.lib", fast = "build/cfg_tile/abstract/cfg_tile_fast.lib" }
 
 # The committed list of spare cells and revision ties is the one that make views writes from the routed top
 [[rebuilt]]
