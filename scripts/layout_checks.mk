@@ -84,3 +84,25 @@ check-layout-cases:
 	$(call layout_check_case,slew,CHECK_BLOCK=clock_slew CHECK_ITEMS=slew CHECK_MODE=func CHECK_CORNER=slow \
 	  CHECK_NETLIST=tests/cases/clock_slew.v CHECK_SPEF=tests/cases/clock_slew.spef CHECK_SDC=tests/cases/clock_slew.sdc,\
 	  'FAIL slew/func/slow:')
+
+# TILE VIEW PERIOD
+# The top's sign-off checks the tile's clock pins against the minimum period of the tile's slow view, which leaves
+# out the credit for the shared clock path, so the view itself must leave a margin under the 1.6 GHz period. The
+# case is a copy of the view whose minimum period is 700 ps, and it must fail.
+VIEW_PERIOD_PS     ?= 625
+VIEW_PERIOD_MARGIN ?= 10
+.PHONY: check-tile-view check-tile-view-case
+check-tile-view:
+	python3 scripts/check_view_period.py $(TILE_ABSTRACT)/cfg_tile_slow.lib --period-ps $(VIEW_PERIOD_PS) --margin-ps $(VIEW_PERIOD_MARGIN)
+
+check-tile-view-case:
+	@mkdir -p $(LAYOUT_CHECK_DIR)/cases
+	@awk '/timing_type : minimum_period/ { period = 1 } period && /values\(/ { sub(/values\("[^"]*"\)/, "values(\"700.0\")") } \
+	  period && /^ *}$$/ { period = 0 } { print }' $(TILE_ABSTRACT)/cfg_tile_slow.lib > $(LAYOUT_CHECK_DIR)/cases/cfg_tile_slow.lib
+	@if python3 scripts/check_view_period.py $(LAYOUT_CHECK_DIR)/cases/cfg_tile_slow.lib --period-ps $(VIEW_PERIOD_PS) \
+	    --margin-ps $(VIEW_PERIOD_MARGIN) > $(LAYOUT_CHECK_DIR)/cases/view_period.log; then \
+	  cat $(LAYOUT_CHECK_DIR)/cases/view_period.log; echo "check-tile-view-case: a view of 700 ps passed"; exit 1; fi
+	@grep -q '^FAIL view-period: .* 700.0 ps' $(LAYOUT_CHECK_DIR)/cases/view_period.log \
+	  || { cat $(LAYOUT_CHECK_DIR)/cases/view_period.log; echo "check-tile-view-case: failed for another reason"; exit 1; }
+	@cat $(LAYOUT_CHECK_DIR)/cases/view_period.log
+	@echo "check-tile-view-case: a view of 700 ps fails, as it must"

@@ -76,7 +76,7 @@ done
 # Flat timing runs func at both grades, shift and capture; the IR report is at 1.25 times peak power at 1.6 GHz
 checks=(scan-shift-cfg_tile scan-shift-cfg_top reset-x reset-x-netlist flat-timing ir-report check-bumps
         check-floorplan-cfg_tile check-floorplan-cfg_top check-layout-cfg_tile check-layout-cfg_top prove-reset-bypass
-        equivalence-cfg_tile equivalence-cfg_top)
+        equivalence-cfg_tile equivalence-cfg_top check-tile-view)
 for check in "${checks[@]}"; do
   if [ $built = 1 ]; then
     step "$check" "${make_cmd[@]}" "$check"
