@@ -112,7 +112,7 @@ proc next_on_chain {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
         foreach other [$inst getITerms] {
           if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
         }
