@@ -9,6 +9,18 @@ Layout figures in this note are from run top-37 with the tile of run tile-16, th
 Release 1.4's top (top-eco-1, ``make signoff`` at commit ``b595e67``) is that top with eleven nets rerouted on metal, and it gave the same timing, clock, power and drop figures in its sign-off and in our own checks (``runs/make_signoff.rst``), so the figures stand for it too.
 The clock figures were measured on that routed top, as described under Clocks.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a new all-layer base that carries metal revision 0x02's function in its RTL, and it is timed for two speed grades of the same silicon (specification, Speed grades).
+
+* The registers are those of release 1.4: ``DESC_PUSH`` is refused below 10 beats, and ``ID`` reads ``32'h4346_4702`` in both grades, so a release 1.5 part and a release 1.4 part look the same to software (interface, Registers).
+* The outline, the pin sides and order, the bumps and the grid are those of release 1.4, and the LEF keeps every pin's place and layer. The cells inside are new: every layer of the base changes.
+* One layout of each level serves both grades: 1.5 GHz (``clk`` at 666.7 ps, ``axi_clk`` at 1,333.3 ps) and 1.6 GHz (625.0 ps and 1,250.0 ps), with the same port budgets in picoseconds. The timing views (``LEVEL_slow.lib`` and the others) hold delays and checks alone, so they serve both grades; each grade has its own functional constraints, ``LEVEL_func.sdc`` at 1.5 GHz and ``LEVEL_1600_func.sdc`` at 1.6 GHz (Views). ``shift`` and capture run on the 5 ns scan clock in both grades.
+* Cells on the paths that needed it are SLVT, chosen by path slack, within the specification's 25% (Targets in the README give the share).
+* The tile's own port budgets were derived again (timing note, Tile budgets); they bind inside the block only.
+* The revision tie pairs and the spare groups stay, and the spare lists are written again from the new layouts, so the new base can take metal revisions of its own.
+
 Changes in release 1.4
 ----------------------
 
@@ -382,8 +394,8 @@ The scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, so a chain o
 Views
 -----
 
-``make views`` writes the views of each level of release 1.3 into ``build/views/LEVEL/``, where ``LEVEL`` is ``cfg_top`` or ``cfg_tile``.
-Release 1.4's top is the changed one: ``make eco-views`` writes its views, in the same files, into ``build/eco/views/cfg_top/``, with its spare list marking the pins that the change rewired (committed as ``doc/spares_cfg_top_eco.csv``). Its tile views are release 1.3's.
+``make views`` writes the views of each level into ``build/views/LEVEL/``, where ``LEVEL`` is ``cfg_top`` or ``cfg_tile``.
+Release 1.4's changed top has its own views, made at that release's commit (``b595e67``) by ``make eco-views``.
 The team that places the cluster needs those of ``cfg_top``, and the tile's are needed only for timing across the hierarchy.
 
 .. list-table::
@@ -420,11 +432,11 @@ The team that places the cluster needs those of ``cfg_top``, and the tile's are 
      - ``LEVEL_fast.spef``
      - FF
    * - Constraints
-     - ``cfg_tile_func.sdc``, ``cfg_tile_shift.sdc``
-     - ``func``, ``shift``
+     - ``cfg_tile_func.sdc``, ``cfg_tile_1600_func.sdc``, ``cfg_tile_shift.sdc``
+     - ``func`` at 1.5 GHz, ``func`` at 1.6 GHz, ``shift``
    * - Constraints
-     - ``cfg_top_func.sdc``, ``cfg_top_shift.sdc``, ``cfg_top_capture.sdc``
-     - ``func``, ``shift``, capture
+     - ``cfg_top_func.sdc``, ``cfg_top_1600_func.sdc``, ``cfg_top_shift.sdc``, ``cfg_top_capture.sdc``
+     - ``func`` at 1.5 GHz, ``func`` at 1.6 GHz, ``shift``, capture
 
 The kit has one set of extraction rules, so the three parasitic views hold the same extraction.
 The corners are those of the kit's cell libraries:

@@ -96,7 +96,7 @@ Configuration memory
    * - ``cm_req_beats``
      - out
      - 16
-     - Number of 512-bit beats, 1 to 65,535 in metal revision 0x01 and 10 to 65,535 in 0x02 (Registers).
+     - Number of 512-bit beats, 1 to 65,535 in metal revision 0x01 and 10 to 65,535 in 0x02, the revision of release 1.4 and of every part from release 1.5 on (Registers).
    * - ``cm_rsp_valid``
      - in
      - 1
@@ -377,7 +377,7 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
    * - ``0x000``
      - ``ID``
      - RO
-     - [31:8] ``24'h434647``. [7:0] metal revision, set by the metal layers alone (Specification, Spare cells): ``8'h01`` in release 1.3, ``8'h02`` from release 1.4 (Specification, Metal revision 0x02).
+     - [31:8] ``24'h434647``. [7:0] metal revision, set by the metal layers alone (Specification, Spare cells): ``8'h01`` in release 1.3, ``8'h02`` from release 1.4 (Specification, Metal revision 0x02). The byte names the register behaviour, not the base: release 1.5 carries revision 0x02's function on a new base and reads ``8'h02`` too, in both speed grades.
    * - ``0x004``
      - ``STATUS``
      - RO
@@ -428,12 +428,12 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
      - ``32'h4346_4701``
      - 0
      - 1 to 9 beats are fetched and end in ``ERROR.HEADER_BAD``, since no image is shorter than 10 beats
-   * - ``0x02`` (release 1.4)
+   * - ``0x02`` (release 1.4 on metal, and release 1.5 on its new base)
      - ``32'h4346_4702``
      - 0 to 9
      - none: such a push is refused, ``DESC_FREE`` stays as it was and no memory request is made
 
-Both revisions may be in the field, and software can tell them apart by ``ID[7:0]``.
+Both revisions may be in the field, and software can tell them apart by ``ID[7:0]``. A release 1.5 part and a release 1.4 part read the same ``ID`` and behave the same at every register, in both speed grades, so software needs no other test.
 A refused push changes no register but ``ERROR.PUSH_REFUSED`` in either revision, and the rules for ``DESC_FREE`` at 0 and ``READY`` at 0 are the same in both.
 ``DESC_FREE`` falls in the cycle after an accepted push and rises two to four ``axi_clk`` cycles after the reader issues that descriptor's memory request.
 Software may push again as soon as ``DESC_FREE`` is above 0, and the reader then starts the next image as soon as the memory accepts its request, so loads run back to back.

@@ -53,6 +53,20 @@ Checks in every run
 * At each idle point ``COUNTS``, ``ERROR``, ``LAST_CRC``, ``LAST_IMAGE`` and ``STATUS`` match what the loads pushed since the last reset must leave.
 * A watchdog fails a run that stops making progress.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new base with metal revision 0x02's function in its RTL (specification, Speed grades).
+The testbench is release 1.4's patched testbench, folded into ``tb/`` unchanged (the patch described below), with the model data of ``tests/cases``, and it is held fixed in this release: a run that the new base failed would stay listed in ``tb/pending`` with its figure, and that list holds only the locked row that allows such a listing, and no item.
+Both design files list the twelve runs of revision 0x02, ``+test=errors,short_push`` among them, at the tile and at the top.
+
+The RTL is release 1.4's patched RTL: compared file by file with the patched copy that ``make eco-source`` made at commit ``b595e67``, the only difference is the wording of the comment above the push rule. The 1.6 GHz grade closed on the flow, SLVT and the tile's budgets alone, so no register was added, moved or restructured, and there is no change of logic for the testbench to reach beyond release 1.4's.
+The tests that reach the folded change are those that reached it on the patched copy: ``short_push`` (in the ``errors`` run) for the push rule, and every run for ``ID``.
+
+Sign-off runs the testbench twice on each level, with ``+period_ns=0.66667`` in ``cfg_tile`` and ``cfg_top`` and ``+period_ns=0.625`` in ``cfg_tile_1600`` and ``cfg_top_1600``, so the reload and commit figures are checked at both grades.
+
+The base testbench of release 1.3 leaves with this release, so the reader's wrap guard and bad headers closer than ten cycles, out of reach of the ports on revision 0x02, are no longer covered by any run (Release 1.4 below).
+
 Release 1.4
 ~~~~~~~~~~~
 
@@ -152,7 +166,7 @@ They hold eight images (random, literals in every position a flit allows, a wron
 Runs
 ----
 
-Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` added.
+Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` added in the 1.5 GHz configurations and ``+period_ns=0.625`` in the 1.6 GHz ones.
 ``+test`` may name several tests separated by commas, which then run in one simulation.
 
 .. list-table::

@@ -600,3 +600,69 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 5,254
      - ``eco_revision_02.rst``
+   * - tile-a1
+     - tile, 625 ps
+     - ``57878aa`` without its routed hold margin
+     - final
+     - 14.7
+     - 0.0
+     - 1.5
+     - not kept
+     - 0
+     - 6,125
+     - ``grade_closure.rst``
+   * - tile-a2
+     - tile, 625 ps
+     - ``57878aa``
+     - final
+     - 10.1
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 6,205
+     - ``grade_closure.rst``
+   * - top-a1
+     - top, 625 ps
+     - ``57878aa``
+     - clock tree, stopped in the SLVT step
+     - -42.4 after repair
+     - not kept
+     - not kept
+     - -
+     - -
+     - not kept
+     - ``grade_closure.rst``
+   * - top-a3
+     - top, 625 ps, with tile-a2
+     - ``7e5ae2a``
+     - final
+     - 5.5
+     - 0.0
+     - 1.9
+     - not kept
+     - 0
+     - 5,215
+     - ``grade_closure.rst``
+   * - tile-a3
+     - tile, 625 ps
+     - ``9dd371b``
+     - final
+     - 11.2
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 6,122
+     - ``grade_closure.rst``
+   * - top-a4
+     - top, 625 ps, with tile-a3
+     - ``95edb1a``
+     - final
+     - 12.4
+     - 0.0
+     - 4.2
+     - 1
+     - 0
+     - 5,406
+     - ``grade_closure.rst``
