@@ -271,7 +271,7 @@ The edge strips at the top hold port buffers only, so their groups are small: tw
 Metal revision. ``ID[7:0]`` is the metal revision (``0x01``). Each bit comes from a wrapper (``cfg_revision``) that holds a ``TIEHIx1`` and a ``TIELOx1`` side by side, with the bit wired to one of them, so a change of metal alone can set either value.
 The read logic used to fold the ``ID`` value into its gates, so no metal change could set it.
 Synthesis keeps the wrapper's cells, the layout keeps them from repair from the floorplan on, and the spare stage places each bit's open tie beside the used one and fixes both.
-A change of the revision is an ECO like any other: the layout's wires move, and a patch of ``cfg_revision``'s assignment in ``eco/`` keeps the RTL equal to the netlist. The testbench's expected ``ID`` must follow that patch.
+A change of the revision is an ECO like any other: the layout's wires move, and a patch of ``cfg_revision``'s assignment keeps the RTL equal to the netlist. The testbench's expected ``ID`` must follow that patch. Release 1.4 made revision 0x02 so, and release 1.5 folds it into the RTL of a new base.
 
 RTL freeze
 ----------
@@ -292,6 +292,8 @@ Release 1.3 reopened the top's RTL for the revision wrapper alone (Spare cells),
 The spares fit both levels inside their outlines, so the outlines, die and channels of release 1.1 stand.
 
 Release 1.4 leaves ``rtl/`` as it is. Its change of function is a patch in ``eco/``, applied to a copy, and a change of the top's metal alone (Metal revision 0x02).
+
+Release 1.5 reopens the top's RTL to fold in metal revision 0x02's patch, and nothing else: the 1.6 GHz grade closed without a change of logic (Speed grades). The change stands in the review table (Design review, Changes after the freeze), and the outlines, die and channels of release 1.1 stand.
 
 Metal revision 0x02
 -------------------
