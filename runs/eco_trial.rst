@@ -1,6 +1,36 @@
 Metal-only ECO trial at both levels
 ===================================
 
+On release 1.5's base
+---------------------
+
+The new base (layouts closed at 625 ps, tile-a3 and top-a4) took the trial again in a CI run from a clean clone of commit ``b25334b``, with an empty HOME.
+The top's trial now moves ``ID`` bit 2, since bit 1 already sits on its high tie in revision 0x02, so ``ID[7:0]`` reads 0x06 on the copy.
+The tile's register of the trial kept its place and name, and the nearest group with a free inverter pair is now ``spare_g12``, 9.4 um away.
+The lines of that run:
+
+.. code-block:: text
+
+   eco-trial: before, worst setup 11.2 ps at slow, worst hold 8.0 ps at fast
+   eco-trial: g_port[3].u_port.queue_word0[20]$_DFF_P_, D on _13935_, spare_g12 9.4 um away
+   eco-trial: before, setup 69.6 ps, hold 36.5 ps at g_port[3].u_port.queue_word0[20]$_DFF_P_/D
+   eco-trial: spare_g12_INVx2_0 and spare_g12_INVx2_1 between _13935_ and D
+   eco-trial: after, setup 39.2 ps, hold 48.1 ps at g_port[3].u_port.queue_word0[20]$_DFF_P_/D
+   eco-trial: after, worst setup 11.2 ps at slow, worst hold 8.0 ps at fast
+   eco-trial-cfg_tile: session took 11 s
+   eco-trial: before, worst setup 12.4 ps at slow, worst hold 4.2 ps at fast
+   eco-trial: ID[7:0] from 0x02 to 0x06, bit 2 on u_registers.u_revision.g_bit[2].u_high
+   eco-trial: after, worst setup 12.4 ps at slow, worst hold 4.2 ps at fast
+   eco-trial-cfg_top: session took 11 s
+   eco-trial-cfg_tile: the trial passes the frozen check
+   eco-trial-cfg_tile: the moved spare fails the frozen check, as it must
+   eco-trial-cfg_top: the trial passes the frozen check
+
+The sections below are release 1.3's record of the same target.
+
+On release 1.3's base
+---------------------
+
 Both levels carry spare groups, and the top's ``ID[7:0]`` comes from a pair of ties for each bit (specification, Spare cells).
 We tried one change on the spare cells of each level's final layout to show that the base layers take it on metal alone.
 The figures below are from ``make eco-trial`` on release 1.3's layouts (commit ``71d1e83``: tile-16 at +10.2 / +5.1 ps in the flow, top-37 at +7.9 / +4.7 ps), in the working build, whose layouts are those of the release run DEF for DEF. On top-36, in the clean clone of ``d783e1d``, the trial gave the same outcome.
