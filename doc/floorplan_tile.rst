@@ -203,6 +203,14 @@ Each link input carries about five ``BUFx2`` hold buffers for its minimum budget
 On every path that lacks 10 ps of setup at SS, the hold buffers go one by one to their LVT twins, each giving back about 7.5 ps at SS for 1.9 ps at FF on the same footprint and wires, as long as the endpoint keeps 4 ps of hold.
 In run tile-11 the stage swapped 116 buffers, and the tile met setup by 10.1 ps and hold by 4.9 ps in the flow.
 
+From release 1.5 the flow closes at 625 ps (specification, Speed grades), and these paragraphs hold with three changes:
+
+* The link, commit and abort inputs take a minimum of +15 ps, so their hold buffers are gone, and the routed tile repairs hold to 8 ps, since sign-off's extraction read the link inputs' hold 4.5 ps worse than the flow (run tile-a1).
+* After the tree's setup repair and before its hold repair, the timing repair moves cells to SLVT on the paths that miss 10 ps, with threshold-voltage moves alone (``flow::slvt_repair``).
+* After the ECO and the hold buffers' swap, the cells on each path that still misses its target go to SLVT one by one on the routed wires, worst path first, where the cell's own pins keep their hold (``flow::swap_to_slvt``). Paths between the tile's own registers aim for 25 ps, for the minimum period that the top reads from the tile's view, and every path for 10 ps. Flops, latches and clock gates keep their threshold voltage.
+
+In run tile-a3 the tree's step moved 14 cells to SLVT and the routed step one, and the tile met setup by 11.2 ps and hold by 8.0 ps in the flow, at 65.2% utilization.
+
 Open points
 -----------
 

@@ -172,6 +172,9 @@ Last, on every path that still lacks 20 ps of setup, the hold buffers go to thei
 A swap is also undone where it takes the design's worst hold below where it stood before the swaps, or below 4 ps if it stood higher. A hold buffer can serve several endpoints, and swaps checked at their own endpoint alone took the top's hold from 2.3 to 1.0 ps (run top-22).
 In run top-26 the swap for setup took 131 buffers to LVT and left setup at 4.7 ps and hold at 3.9 ps in the flow.
 
+From release 1.5 the flow closes at 625 and 1,250 ps (specification, Speed grades). After the tree's setup repair and before its hold repair, the timing repair moves cells to SLVT on the paths that miss the 20 ps margin, with threshold-voltage moves alone. Each ECO round first moves the cells of paths that miss the margin to SLVT on the routed wires, one by one and where the cell's own pins keep their hold, since that needs no route, and then repairs; a fourth round is allowed. Flops, latches and clock gates keep their threshold voltage.
+In run top-a4 the tree's step took setup from -47.1 to -1.4 ps with 1,682 cells SLVT, the first two ECO rounds moved 592 and 165 more, and the top met setup by 12.4 ps and hold by 4.2 ps in the flow, with 4.61% of its cells SLVT.
+
 Spare cells
 -----------
 

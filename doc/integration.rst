@@ -5,9 +5,7 @@ The cluster's configuration loader is placed as one hard block, ``cfg_top``, whi
 It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
 Signal behaviour is specified in the interface note and is not repeated here.
 
-Layout figures in this note are from run top-37 with the tile of run tile-16, the layouts of release 1.3 at commit ``71d1e83``, rebuilt from a clean checkout, unless they name another run.
-Release 1.4's top (top-eco-1, ``make signoff`` at commit ``b595e67``) is that top with eleven nets rerouted on metal, and it gave the same timing, clock, power and drop figures in its sign-off and in our own checks (``runs/make_signoff.rst``), so the figures stand for it too.
-The clock figures were measured on that routed top, as described under Clocks.
+The clock figures in this note are from release 1.5's layouts (top-a4 with tile-a3), measured on the routed top as described under Clocks, and the other layout figures are from run top-37 with the tile of run tile-16, the layouts of release 1.3 at commit ``71d1e83``, unless they name another run.
 
 Changes in release 1.5
 ----------------------
@@ -176,22 +174,22 @@ Clocks
    * - Clock
      - Period
      - Relation
-     - Load at the pin, SS to FF (run top-37)
+     - Load at the pin, SS to FF (run top-a4)
    * - ``clk``
-     - 0.66667 ns
+     - 0.66667 ns, or 0.625 ns in the 1.6 GHz grade
      - core clock
-     - 2.09 to 3.13 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.41 fF of wire)
+     - 2.03 to 3.07 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.35 fF of wire)
    * - ``axi_clk``
-     - 1.33333 ns
+     - 1.33333 ns, or 1.25 ns in the 1.6 GHz grade
      - divided from ``clk`` outside the block, rising edges on every second rising edge of ``clk`` at the pins
-     - 0.88 to 1.10 fF (``BUFx4_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.50 fF)
+     - 1.00 to 1.22 fF (``BUFx4_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.62 fF)
    * - ``scan_clk``
      - 5 ns
      - asynchronous to both, used only with ``test_mode`` at 1
-     - 2.17 to 3.21 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.49 fF)
+     - 2.07 to 3.11 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.39 fF)
 
 The clock ports have no port buffer. ``clk`` and ``axi_clk`` are timed as one synchronous pair, so the divider must keep their rising edges aligned at the pins.
-The constraints time the core clock at 666.665 ps, so that two of its cycles equal one ``axi_clk`` cycle exactly (Clocking and budgets, Clocks).
+The constraints time the core clock at 666.665 ps in the 1.5 GHz grade, so that two of its cycles equal one ``axi_clk`` cycle exactly, and at 625.0 ps in the 1.6 GHz grade (Clocking and budgets, Clocks).
 
 Every port budget counts from the mean clock arrival at the block's own registers, and sign-off takes the chip's registers at the ports to be balanced with them.
 The chip's clock tree must therefore bring the clock to the PEs, the configuration memory and the AXI4-Lite master at the insertion delay below, to within the skew that its own budgets allow.
@@ -210,60 +208,61 @@ A tile's registers are its ``clk`` pin's arrival plus the insertion of the tile'
      - Tile registers (ps)
    * - ``clk``, func
      - SS
-     - 475.3 / 495.4 / 522.5
-     - 289.3 to 303.1
-     - 477.3 to 533.1
+     - 461.2 / 476.0 / 502.4
+     - 264.0 to 291.3
+     - 456.0 to 515.4
    * - ``clk``, func
      - TT
-     - 365.6 / 380.6 / 400.2
-     - 218.1 to 230.6
-     - 359.1 to 400.4
+     - 355.7 / 366.4 / 385.6
+     - 201.9 to 221.6
+     - 344.0 to 387.6
    * - ``clk``, func
      - FF
-     - 302.9 / 315.4 / 330.8
-     - 177.3 to 189.5
-     - 290.2 to 326.1
+     - 294.6 / 303.8 / 319.1
+     - 166.2 to 181.2
+     - 280.2 to 316.1
    * - ``axi_clk``, func
      - SS
-     - 484.1 / 493.9 / 505.8
+     - 469.5 / 479.4 / 493.0
      -
      -
    * - ``axi_clk``, func
      - TT
-     - 365.7 / 372.8 / 381.3
+     - 356.3 / 363.5 / 374.4
      -
      -
    * - ``axi_clk``, func
      - FF
-     - 296.1 / 301.6 / 308.2
+     - 289.3 / 295.3 / 304.6
      -
      -
    * - ``scan_clk``, shift
      - SS
-     - 515.0 / 535.9 / 564.0
-     - 329.0 to 344.6
-     - 517.0 to 574.6
+     - 501.9 / 518.1 / 545.0
+     - 304.7 to 333.9
+     - 496.7 to 558.0
    * - ``scan_clk``, shift
      - TT
-     - 396.1 / 411.5 / 432.1
-     - 248.6 to 262.5
-     - 389.6 to 432.3
+     - 386.9 / 398.5 / 418.3
+     - 233.1 to 254.3
+     - 375.2 to 420.3
    * - ``scan_clk``, shift
      - FF
-     - 328.6 / 341.2 / 357.6
-     - 202.9 to 216.3
-     - 315.9 to 352.9
+     - 321.0 / 330.8 / 346.7
+     - 192.5 to 208.8
+     - 306.6 to 343.7
 
-The top has 4,833 registers on ``clk`` and 346 on ``axi_clk``, spare flops included, and all 5,179 are on ``scan_clk`` in shift.
-Every tile has one delay cell ahead of its ``clk`` pin and tiles 2 and 6 have two, from the step that balances the tiles against the spine, so their pins come about 13 ps after those of the others at SS.
+The top has 4,831 registers on ``clk`` and 348 on ``axi_clk``, spare flops included, and all 5,179 are on ``scan_clk`` in shift.
+Every tile has one delay cell ahead of its ``clk`` pin, from the step that balances the tiles against the spine.
 Five of the transmitters' 71 leaf nets of the clock tree carry one more delay cell, where their registers stay within 15 ps after the mean (Top floorplan, Clock tree).
-The tile's views give 188.0 to 230.1 ps from the pin to its registers at SS, 141.0 to 169.8 ps at TT and 112.9 to 136.6 ps at FF at these slews.
+The tile's views give 191.9 to 224.3 ps from the pin to its registers at SS, 142.0 to 166.1 ps at TT and 114.0 to 135.0 ps at FF at these slews.
+Against release 1.4's top the mean arrival of the top's registers is 19.4 ps earlier at SS and 11.6 ps earlier at FF.
 
-The ``axi_clk`` registers come 1.5 ps ahead of the ``clk`` registers at SS and 13.8 ps ahead at FF, because the balance of the two trees is made at SS alone (Open items).
+The ``axi_clk`` registers come 3.4 ps after the ``clk`` registers at SS and 8.5 ps ahead at FF, because the balance of the two trees is made at SS alone (Open items).
 In release 1.0, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moved later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load. That was not measured again since.
 The sign-off derates of 5%, early and late, leave the means within 1 ps and widen each register's window by about a tenth of its arrival.
 
-``make clock-insertion`` makes the table and reads each clock pin's load in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-37) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
+``make clock-insertion`` makes the table and reads each clock pin's load in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-a4, the same DEF as release 1.5's ``make signoff`` build) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
 On the layout of release 1.0 it gives that release's table to within 0.3 ps.
 
 Resets
@@ -468,7 +467,7 @@ Open items
 ----------
 
 * Margins are thin. In sign-off the top meets setup by 6.3 ps and hold by 2.4 ps (``shift`` at FF), and the tile by 8.4 and 6.3 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
-* At FF the register domain's mean arrival is 13.8 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 1.5 ps ahead.
+* At FF the register domain's mean arrival is 8.5 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 3.4 ps after it.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
 * Four mutants survive the testbenches of release 1.4, three at the changed top and one in the tile's control logic. Each is out of reach of the ports, one of them because revision 0x02 refuses every descriptor that it would need (Verification).
