@@ -9,7 +9,7 @@ The run was made on 2026-12-26 with the grade's configurations and constraints o
 * ``signoff run signoff/cfg_top_1600.toml --only slack,electrical,clocks``, with the tiles' release 1.4 views.
 * Flat timing (``scripts/flat_timing.tcl``) in ``func`` at SS and FF with ``constraints/cfg_top_1600_func.sdc`` on release 1.4's flat inputs.
 
-Electrical passed in all three sign-off runs. The tables below were written by ``scripts/path_classes.py --rst`` from each run's ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``. Hold rows with 20 ps or more are left out.
+Electrical passed in all three sign-off runs, and so did clocks. The top's clocks group ended after 3,291 s, after the tables below were first written: port registers within 17.6 ps of their mean arrival (31.25 ps allowed at 625 ps), clock slew 41.7 ps at TT and a mean latency of 561.4 ps. The tables below were written by ``scripts/path_classes.py --rst`` from each run's ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``. Hold rows with 20 ps or more are left out.
 
 Tile, budgets derived again
 ---------------------------
