@@ -38,7 +38,17 @@ The plan put most of the 27 mW in the clock pins of 9,000 flops and in the 73 ou
    * - 1.4, ``b595e67``
      - 23.35
      - 218.0
-     - release 1.4's ``make signoff`` (``runs/make_signoff.rst``), on the changed top
+     - release 1.4's ``make signoff``, on the changed top
+   * - 1.5, ``b25334b``, 1.5 GHz
+     - 23.60
+     - 222.0
+     - release 1.5's ``make signoff`` (``runs/make_signoff.rst``), ``cfg_tile`` and ``cfg_top``
+   * - 1.5, ``b25334b``, 1.6 GHz
+     - 25.19
+     - 236.9
+     - the same run, ``cfg_tile_1600`` and ``cfg_top_1600``, with the workload at 625 ps
+
+Release 1.5 is a new base closed at 625 ps, with 11 SLVT cells in each tile and 1,901 at the top (specification, Speed grades). At 1.5 GHz the tile draws 0.25 mW more than release 1.4's and the cluster 4.1 mW more. At 1.6 GHz the tile draws 25.19 mW against its goal of 28.8 mW, 6.7% over its figure at 1.5 GHz, which is the clock's ratio; the plan's estimate was 25.0 mW. SLVT leakage was not split out of either figure. Each tile's limit on its own drop and the per-instance report at 1.25 times peak power are judged at 1.6 GHz, the grade with the higher power (Per-instance report).
 
 Release 1.4 changes eleven nets of the top on metal and puts one spare ``OAI21x1`` to work, which leaves both figures as they were (217.95 mW for the cluster in both runs).
 
@@ -496,7 +506,7 @@ The activity run is repeated only when the content of the netlist, the testbench
 Static drop is linear in current, so the analysis runs at peak power and every drop is scaled by 1.25. The tile's own drop is its sign-off figure, scaled the same way, and is added to the top's drop at that instance.
 ``make ir-report-cases`` shows the report failing with tiles at 100 mW, without the tile's sign-off report, with an empty activity file, with an activity file whose instances the design lacks, and with an activity simulated on another netlist.
 
-The release-1.3 run (``make signoff`` at commit ``71d1e83``) gave, with each tile at 23.35 mW and the spine's cells at 31.4 mW, both at TT in the peak window, the figures below. Release 1.4's run gave the same figures on the changed top (``runs/ir_instances.txt``):
+Release 1.5's run (``make signoff`` at commit ``b25334b``) gave, with each tile at its 1.6 GHz figure of 25.19 mW and the spine's cells at 35.8 mW, both at TT in the peak window of the workload at 625 ps, the figures below. Release 1.3's and 1.4's runs gave at most 2.089% (``u_tile7``, VSS) at 1.5 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -508,98 +518,98 @@ The release-1.3 run (``make signoff`` at commit ``71d1e83``) gave, with each til
      - Sum at 1.25 times peak (%)
    * - ``u_tile0``
      - VDD
-     - 0.749
-     - 0.328
-     - 1.077
+     - 0.803
+     - 0.426
+     - 1.229
    * - ``u_tile0``
      - VSS
-     - 0.841
-     - 0.315
-     - 1.157
+     - 0.952
+     - 0.306
+     - 1.258
    * - ``u_tile1``
      - VDD
-     - 0.669
-     - 0.328
-     - 0.997
+     - 0.766
+     - 0.426
+     - 1.192
    * - ``u_tile1``
      - VSS
-     - 0.582
-     - 0.315
-     - 0.897
+     - 0.664
+     - 0.306
+     - 0.970
    * - ``u_tile2``
      - VDD
-     - 0.682
-     - 0.328
-     - 1.011
+     - 0.719
+     - 0.426
+     - 1.145
    * - ``u_tile2``
      - VSS
-     - 0.624
-     - 0.315
-     - 0.939
+     - 0.650
+     - 0.306
+     - 0.956
    * - ``u_tile3``
      - VDD
-     - 0.942
-     - 0.328
-     - 1.270
+     - 1.017
+     - 0.426
+     - 1.443
    * - ``u_tile3``
      - VSS
-     - 0.610
-     - 0.315
-     - 0.925
+     - 0.657
+     - 0.306
+     - 0.963
    * - ``u_tile4``
      - VDD
-     - 1.636
-     - 0.328
-     - 1.964
+     - 1.847
+     - 0.426
+     - 2.273
    * - ``u_tile4``
      - VSS
-     - 1.353
-     - 0.315
-     - 1.668
+     - 1.531
+     - 0.306
+     - 1.838
    * - ``u_tile5``
      - VDD
-     - 1.224
-     - 0.328
-     - 1.553
+     - 1.366
+     - 0.426
+     - 1.792
    * - ``u_tile5``
      - VSS
-     - 1.371
-     - 0.315
-     - 1.686
+     - 1.536
+     - 0.306
+     - 1.842
    * - ``u_tile6``
      - VDD
-     - 1.315
-     - 0.328
-     - 1.643
+     - 1.333
+     - 0.426
+     - 1.760
    * - ``u_tile6``
      - VSS
-     - 1.410
-     - 0.315
-     - 1.726
+     - 1.481
+     - 0.306
+     - 1.787
    * - ``u_tile7``
      - VDD
-     - 1.267
-     - 0.328
-     - 1.595
+     - 1.361
+     - 0.426
+     - 1.787
    * - ``u_tile7``
      - VSS
-     - 1.774
-     - 0.315
-     - 2.089
-   * - spine's own cells
+     - 1.916
+     - 0.306
+     - 2.222
+   * - spine
      - VDD
-     - 1.625
+     - 1.974
      - -
-     - 1.625
-   * - spine's own cells
+     - 1.974
+   * - spine
      - VSS
-     - 1.678
+     - 1.826
      - -
-     - 1.678
+     - 1.826
 
-Every row is within the 3% per rail. The worst is ``u_tile7`` on VSS at 2.089%, at the die's north-east corner.
+Every row is within the 3% per rail. The worst is ``u_tile4`` on VDD at 2.273%, at the die's south-east corner. Release 1.4's worst at 1.5 GHz was ``u_tile7`` on VSS at 2.089%, and the plan had estimated 2.23% at 1.6 GHz from it.
 The committed excerpt of the report is ``runs/ir_instances.txt``.
 
 The worst drops lie along the die's east edge, most at its corners. The last bump column stands 50 um from that edge, and the first 25 um from the west edge.
-Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.95% on VDD and 1.02% on VSS at peak power in the release-1.3 run and on the changed top in release 1.4's, both in the east edge strip (beside ``u_tile6`` and ``u_tile7``), against the top's share of 1.9%.
+Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.95% on VDD and 1.02% on VSS at peak power in the release-1.3 run and on the changed top in release 1.4's, both in the east edge strip (beside ``u_tile6`` and ``u_tile7``), and at most 1.06% at 1.5 GHz and 1.13% at 1.6 GHz in release 1.5's, against the top's share of 1.9%.
 An earlier grid with M5 and M6 at a 10.8 um pitch dropped 2.7% at the plan's 27 mW a tile, nearly all of it in the rails on their way to the M5 straps, which set the M5 pitch at 2.16 um.
