@@ -466,7 +466,7 @@ Capture is not a mode of sign-off's configuration. It is timed at SS and FF by t
 Open items
 ----------
 
-* Margins are thin. In sign-off the top meets setup by 6.3 ps and hold by 2.4 ps (``shift`` at FF), and the tile by 8.4 and 6.3 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
+* Margins are thin. In release 1.5's sign-off the top meets setup by 12.2 ps at 1.6 GHz (53.9 ps at 1.5 GHz) and hold by 1.3 ps (``shift`` at FF), and the tile by 16.5 ps (58.2 ps) and 7.2 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
 * At FF the register domain's mean arrival is 8.5 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 3.4 ps after it.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.

@@ -611,6 +611,8 @@ Dynamic power scales with the clock for the same workload in cycles: a tile's 23
 SLVT adds leakage. At TT, sign-off's power corner, an SLVT ``BUFx2`` leaks 13.7 nW, against 1.36 nW in LVT and 0.14 nW in RVT.
 If 20% of a tile's 30,000 logic cells go SLVT at about 20 nW each, that is about 0.12 mW a tile, and the whole tile leaks 0.011 mW today. So a tile comes to about 25.0 mW, against its goal of 28.8 mW at 1.6 GHz, and the cluster to about 233 mW.
 
+Release 1.5's ``make signoff`` measured 25.19 mW a tile and 236.9 mW for the cluster at 1.6 GHz, and 2.273% at most per instance at 1.25 times peak power (``u_tile4``, VDD), with 0.04% of the tile's cells and 4.61% of the top's SLVT.
+
 Static drop is linear in current, so each drop grows by the factor 1.067 plus the leakage. The estimates per instance at 1.25 times peak power, from release 1.4's report, are:
 
 .. list-table::

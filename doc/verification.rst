@@ -271,13 +271,23 @@ The simulator times are the wall time of each run with ``make bench``, which com
 
 The ``lane_reset`` row was measured later than the others, on the testbench that adds it, where one pass of all twelve runs took 33.1 s in Verilator.
 
-Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.4's ``make signoff`` at commit ``b595e67`` (``runs/make_signoff.rst``): the tile's on the base testbench and release 1.3's RTL, the changed top's (``cfg_top_eco``) on the patched testbench and RTL. The top's figures of release 1.3 are kept beside them.
+Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.5's ``make signoff`` at commit ``b25334b`` (``runs/make_signoff.rst``), on the testbench of revision 0x02 and the RTL that carries it, at both grades. Each grade's configuration drew the same mutants and gave the same figures. Release 1.4's and 1.3's figures are kept below them.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
+   * - coverage, top, release 1.5
+     - 99.7% of lines and 98.1% of branches, as release 1.4's changed top
+   * - coverage, tile, release 1.5
+     - 100% of lines and of branches
+   * - mutants, top, release 1.5
+     - 29 of 30 caught over all modules, 18 of 20 in control logic; survivors: the bad-header count's saturation (``cfg_top_core_events.v:44``), tile 6's dictionary check (``cfg_tile_dispatch.v:99``) and the reader's ``request_sized`` never loaded (``cfg_top_reader.v:84``), the three of release 1.4's changed top
+   * - mutants, tile, release 1.5
+     - 30 of 30 caught over all modules, 19 of 20 in control logic; survivor: dispatch taking a dictionary flit with tokens in decode (``cfg_tile_dispatch.v:95``), as in release 1.4
+   * - gatesim, release 1.5
+     - every run passes on the synthesized and the final netlist of each level at both grades, from three random starts and from all ones
    * - coverage, changed top
      - 99.7% of lines (677 of 679) and 98.1% of branches (303 of 309), the same points as release 1.3's top
    * - coverage, tile

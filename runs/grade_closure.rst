@@ -38,6 +38,47 @@ Every layout ran at 4 threads. The first step of the plan (the flow at 625 ps wi
      - Each ECO round of the routed top moves cells to SLVT before its repairs, and a fourth round is allowed.
      - At the tree: setup -47.1 to -1.4 ps, 1,682 cells SLVT (5.1%). Flow after routing: +12.4 ps setup, +4.2 ps hold, 4.61% SLVT. Sign-off: setup +12.2 ps at 1.6 GHz and +53.9 ps at 1.5 GHz, hold +1.3 ps at both. Flat timing: all eight sessions pass, ``func`` at 1.6 GHz +12.1 ps setup and +5.9 ps hold, at 1.5 GHz +53.7 ps, ``shift`` and capture +2.0 ps of hold at FF.
 
+Release 1.5's make signoff
+--------------------------
+
+``make signoff`` from a clean clone of ``b25334b`` rebuilt both levels with final DEFs equal to those of tile-a3 and top-a4 (the same sums), and gave SIGNOFF PASS for all four configurations (``runs/make_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 GHz
+     - 1.6 GHz
+   * - setup, tile / top (sign-off)
+     - +58.2 / +53.9 ps
+     - +16.5 / +12.2 ps
+   * - hold, tile / top (sign-off, both modes)
+     - +7.2 / +1.3 ps
+     - +7.2 / +1.3 ps
+   * - flat timing, setup in ``func`` at SS
+     - +53.7 ps
+     - +12.1 ps
+   * - flat timing, hold at FF
+     - +5.9 ps in ``func``, +2.0 ps in ``shift`` and capture
+     - the same sessions
+   * - SLVT share (``make check-layout``)
+     - tile 0.04% (11 cells), top 4.61% (1,901 of 41,252), cluster 0.74%
+     - the same layouts
+   * - power at TT in the peak window, tile / cluster
+     - 23.60 / 222.0 mW
+     - 25.19 / 236.9 mW
+   * - sign-off's drop, tile / top
+     - 0.32% / 1.06%
+     - 0.34% / 1.13%
+   * - per-instance drop at 1.25 times peak (``make ir-report``)
+     - judged at 1.6 GHz
+     - 2.273% at most (``u_tile4``, VDD)
+   * - tile view's minimum period
+     - 599.7 ps (limit 615 ps)
+     - the same view
+
+No run of the closure failed sign-off on a check other than slack. The runs that failed or stopped are tile-a1 (hold -3.0 ps), tile-a2 (utilization 66.10%, over the band), top-a1 (stopped in the SLVT step) and top-a3 (hold -2.1 ps).
+
 Classes after the closure
 -------------------------
 
