@@ -27,8 +27,8 @@ Release 1.4 is release 1.3's base with metal revision 0x02 (specification, Metal
 * ``DESC_PUSH`` is refused, with SLVERR, ``ERROR.PUSH_REFUSED`` set and nothing queued, when ``DESC_BEATS`` is below 10, in place of the rule for 0. Such a descriptor cannot hold an image, so no memory request is made for it, and ``cm_req_beats`` is now 10 or more.
 * ``ID`` reads ``32'h4346_4702``. Both revisions may be in the field, and ``ID[7:0]`` tells them apart.
 * Nothing else changes: the ports and their timing, every other register, the image format, the resets, the LEF (the same file as release 1.3's), the pins, the outline, the bumps and the grid.
-* The change is made on metal alone: one spare ``OAI21x1`` (group ``g00``) takes the new function and two revision bits move to their other ties, with twelve connections on eleven rerouted nets (``runs/eco_revision_02.rst``). The GDS differs from release 1.3's in the top's own shapes on M2 to M7 and their vias, and in nothing else (``make eco-gds-layers``). No cell is added, removed, moved or resized, and sign-off's frozen check holds the base layers, placement, pins, outline and clock tree to release 1.3's.
-* The tiles are release 1.3's, and so are their views. The top's hand-off views are rebuilt from the changed top (``make eco-views``), and ``doc/spares_cfg_top_eco.csv`` lists the spares with the pins that the change rewired.
+* The change is made on metal alone: one spare ``OAI21x1`` (group ``g00``) takes the new function and two revision bits move to their other ties, with twelve connections on eleven rerouted nets (``runs/eco_revision_02.rst``). The GDS differs from release 1.3's in the top's own shapes on M2 to M7 and their vias, and in nothing else (``make eco-gds-layers`` at release 1.4's commit). No cell is added, removed, moved or resized, and sign-off's frozen check holds the base layers, placement, pins, outline and clock tree to release 1.3's.
+* The tiles are release 1.3's, and so are their views. The top's hand-off views are rebuilt from the changed top (``make eco-views``), and ``doc/spares_cfg_top_eco.csv`` lists the spares with the pins that the change rewired, both at release 1.4's commit.
 
 Changes in release 1.3
 ----------------------

@@ -298,6 +298,8 @@ Release 1.5 reopens the top's RTL to fold in metal revision 0x02's patch, and no
 Metal revision 0x02
 -------------------
 
+This section is release 1.4's plan. Release 1.5 folds the change into the RTL of a new base (Speed grades), and the patches and the ECO script below stay at release 1.4's commit, ``b595e67``.
+
 From metal revision 0x02 on, ``DESC_PUSH`` is refused, with SLVERR, ``ERROR.PUSH_REFUSED`` set and nothing queued, when ``DESC_BEATS`` is below 10, in place of the rule for 0.
 Such a descriptor cannot hold an image, since the smallest image has 10 beats (header, eight dictionary beats, no token beat, trailer), and today it is fetched only to end in ``ERROR.HEADER_BAD``.
 ``ID`` reads ``32'h4346_4702``. Nothing else changes: ports, port timing, every other register and field, the image format, the resets and every outcome of the interface's table of requests that meet.
