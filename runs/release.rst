@@ -1,3 +1,63 @@
+Release 1.5
+===========
+
+Release 1.5 is commit ``b25334b``: a new all-layer base that carries metal revision 0x02's function in its RTL, closed at 625 ps for the 1.6 GHz grade and signed off at both grades on one layout per level (``runs/grade_closure.rst``).
+``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step in 8,309 s (``runs/make_signoff.rst``). It built both levels once, signed off ``cfg_tile``, ``cfg_tile_1600``, ``cfg_top`` and ``cfg_top_1600`` whole, and ran every own check at both grades.
+In the same clone and build, ``signoff run signoff/NAME.toml --release --out build/release/NAME`` then ran whole for the four configurations, one at a time, in the order of the table.
+The record check compared each with the ``runs/signoff.csv`` that the ``make signoff`` run had just renewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Passed
+     - Not applicable
+     - Time
+   * - ``cfg_tile``
+     - SIGNOFF PASS
+     - 29
+     - frozen, macros, antenna, levels, faults
+     - 480 s
+   * - ``cfg_tile_1600``
+     - SIGNOFF PASS
+     - 29
+     - frozen, macros, antenna, levels, faults
+     - 495 s
+   * - ``cfg_top_1600``
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 3,030 s
+   * - ``cfg_top``
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 3,019 s
+
+The last lines of the top's runs:
+
+.. code-block:: text
+
+   PASS  clocks       13 of 13 items passed, 3020 s
+   PASS  sdc          22 of 22 items passed, 3026 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfg_top_1600: 31 passed; not applicable: frozen, antenna, faults
+
+   PASS  sdc          22 of 22 items passed, 3016 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfg_top: 31 passed; not applicable: frozen, antenna, faults
+
+What the release runs left out or estimated, beside the notes of release 1.3 below, which hold for both levels and both grades:
+
+* The top's ``rtl`` check rests 83 of its 21,537 compare points (the CRC's state) on 20,000 random cycles.
+* The top's DRC ran on 230 of the die's 1,150 windows.
+* The mutants of each grade's configuration are the same draw, with the survivors of release 1.4's changed top and tile (verification note, Results).
+
 Release 1.4
 ===========
 
