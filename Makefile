@@ -1,5 +1,20 @@
 # Uturuncu-CFG: configuration loader and multicast network
+
+# OUTLINE
+# Both outlines build from one checkout and one synthesis script: the stacks outline into build/, the row outline into
+# build/rows/, with the same level names. A level's settings and stage scripts stand in flow/LEVEL for the stacks and
+# in flow/LEVEL_rows for the rows, whose settings start from the stacks' and whose missing stages are the stacks' own.
+OUTLINE ?= stacks
+ifeq ($(OUTLINE),rows)
+BUILD   ?= build/rows
+else ifneq ($(OUTLINE),stacks)
+$(error OUTLINE is stacks or rows, not $(OUTLINE))
+endif
 BUILD   ?= build
+OUTLINE_SUFFIX := $(if $(filter rows,$(OUTLINE)),_rows)
+export OUTLINE
+$(foreach level,cfg_tile cfg_top,$(eval BLOCK_DIR_$(level) := flow/$(level)$(OUTLINE_SUFFIX)) \
+  $(eval BLOCK_SETUP_$(level) := $(sort flow/$(level)/setup.tcl flow/$(level)$(OUTLINE_SUFFIX)/setup.tcl)))
 
 # THREADS
 # A layout repeats exactly only at the thread count that it ran with, and every recorded run used 4, so every

@@ -16,7 +16,7 @@ CHECK_CASE_LOG  = $(BUILD)/cfg_top/flow/checks/case.log
 define check_floorplan
 	@test -f $(3) || { echo "check-floorplan-$(1): no layout $(3)"; exit 1; }
 	@echo "check-floorplan-$(1): $(3)"
-	@BLOCK=$(1) BLOCK_DIR=flow/$(1) FLOW_LIB=flow/lib RESULTS=$(BUILD)/$(1)/flow THREADS=1 $(5) \
+	@BLOCK=$(1) BLOCK_DIR=$(BLOCK_DIR_$(1)) FLOW_LIB=flow/lib RESULTS=$(BUILD)/$(1)/flow THREADS=1 $(5) \
 	  CHECK_BLOCK=$(1) CHECK_STAGE=$(2) CHECK_DEF=$(3) CHECK_LEFS="$(4)" \
 	  $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|INFO|Error)|passed, '; \
 	  exit $${PIPESTATUS[0]}

@@ -25,7 +25,7 @@ endef
 define eco_trial_session
 	@echo "eco-trial-$(1): edit and route"
 	@start=$$(date +%s); \
-	BLOCK=$(1) BLOCK_DIR=flow/$(1) FLOW_LIB=$(LAYOUT_LIB) RESULTS=$(ECO_TRIAL_DIR)/$(1) THREADS=$(THREADS) \
+	BLOCK=$(1) BLOCK_DIR=$(BLOCK_DIR_$(1)) FLOW_LIB=$(LAYOUT_LIB) RESULTS=$(ECO_TRIAL_DIR)/$(1) THREADS=$(THREADS) \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_HOME=$(FLOW_HOME) $(2) \
 	$(PNR) -no_init -no_splash -threads $(THREADS) -exit scripts/eco_trial.tcl > $(ECO_TRIAL_DIR)/$(1)/logs/eco_trial.log 2>&1 \
 	  || { tail -n 30 $(ECO_TRIAL_DIR)/$(1)/logs/eco_trial.log; echo "eco-trial-$(1): failed, see $(ECO_TRIAL_DIR)/$(1)/logs"; exit 1; }; \

@@ -56,7 +56,7 @@ views-layouts:
 define view_session
 	@mkdir -p $(VIEWS_WORK)/$(1) $(VIEWS_OUT)/$(1)
 	@start=$$(date +%s); \
-	BLOCK=$(1) BLOCK_DIR=flow/$(1) FLOW_LIB=$(LAYOUT_LIB) RESULTS=$(VIEWS_LAYOUT)/$(1)/flow FLOW_HOME=$(FLOW_HOME) \
+	BLOCK=$(1) BLOCK_DIR=$(BLOCK_DIR_$(1)) FLOW_LIB=$(LAYOUT_LIB) RESULTS=$(VIEWS_LAYOUT)/$(1)/flow FLOW_HOME=$(FLOW_HOME) \
 	THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) MACRO_VIEWS=$(VIEWS_OUT)/cfg_tile TILE_LEF=$(VIEWS_OUT)/cfg_tile/cfg_tile.lef \
 	TILE_LIB_SLOW=$(VIEWS_OUT)/cfg_tile/cfg_tile_slow.lib TILE_LIB_FAST=$(VIEWS_OUT)/cfg_tile/cfg_tile_fast.lib $(3) \
 	$(PNR) -no_init -no_splash -threads $(THREADS) -exit $(LAYOUT_LIB)/views.tcl > $(VIEWS_WORK)/$(1)/$(2).log 2>&1 \
@@ -73,7 +73,7 @@ endef
 # VIEWS OF ONE LEVEL
 # Libraries, SDC and LEF come from sessions on the final database. The top's sessions read the tile's views.
 define level_views
-$(1)_VIEW_SCRIPTS = $$(foreach file,$(LAYOUT_LIB)/views.tcl $$(LAYOUT_LIBRARY) flow/$(1)/setup.tcl $$(LAYOUT_HOOKS),$$(call view_stamp,$$(file)))
+$(1)_VIEW_SCRIPTS = $$(foreach file,$(LAYOUT_LIB)/views.tcl $$(LAYOUT_LIBRARY) $(BLOCK_SETUP_$(1)) $$(LAYOUT_HOOKS),$$(call view_stamp,$$(file)))
 $(1)_VIEW_ODB     = $$(call view_stamp,$$(call view_layout,$(1),odb))
 $(1)_VIEW_SPEF    = $$(call view_stamp,$$(call view_layout,$(1),spef))
 
