@@ -2,6 +2,10 @@
 include = ["signoff/cfg_tile.limits.toml", "signoff/cfg_tile_common.toml"]
 design = "designs/cfg_tile.json"
 
+[vars]
+layouts = "build"
+spares = "doc/spares_cfg_tile.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cfg_tile_func.sdc"]

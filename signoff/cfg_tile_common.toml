@@ -1,10 +1,9 @@
-# Configuration loader tile: what both grades share, one layout with its views and spare list.
-# signoff/cfg_tile.toml (1.5 GHz) and signoff/cfg_tile_1600.toml (1.6 GHz) add the grade's limits, design file,
-# functional constraints and power goal.
+# Configuration loader tile: what both grades and both outlines share. Each configuration adds its limits, design
+# file, functional constraints and power goal, and names its outline's layouts and spare list in [vars].
 [files]
-synth = "build/cfg_tile/synth/synth.v"
-def = "build/cfg_tile/flow/final.def"
-gds = "build/cfg_tile/flow/final.gds"
+synth = "$layouts/cfg_tile/synth/synth.v"
+def = "$layouts/cfg_tile/flow/final.def"
+gds = "$layouts/cfg_tile/flow/final.gds"
 
 # PORT BUDGETS
 # The tile's own budgets, derived from the top's in the timing note (Tile budgets). Each carries the 25 ps by which
@@ -93,5 +92,5 @@ to_ns = "peak_end_ns"
 # HAND-OFF
 # The committed list of spare cells is the one that make views writes from the routed tile
 [[rebuilt]]
-committed = "doc/spares_cfg_tile.csv"
-built = "build/views/cfg_tile/cfg_tile_spares.csv"
+committed = "$spares"
+built = "$layouts/views/cfg_tile/cfg_tile_spares.csv"

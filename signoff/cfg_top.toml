@@ -2,6 +2,11 @@
 include = ["signoff/cfg_top.limits.toml", "signoff/cfg_top_power.toml", "signoff/cfg_top_common.toml"]
 design = "design.json"
 
+[vars]
+layouts = "build"
+spares = "doc/spares_cfg_top.csv"
+sources = "signoff/cfg_top_power.toml"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cfg_top_func.sdc"]

@@ -2,6 +2,11 @@
 include = ["signoff/cfg_top_1600.limits.toml", "signoff/cfg_top_power.toml", "signoff/cfg_top_common.toml"]
 design = "designs/cfg_top_1600.json"
 
+[vars]
+layouts = "build"
+spares = "doc/spares_cfg_top.csv"
+sources = "signoff/cfg_top_power.toml"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cfg_top_1600_func.sdc"]

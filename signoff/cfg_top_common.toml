@@ -1,17 +1,17 @@
-# Configuration loader top: what both grades share, one layout and its spare list.
-# signoff/cfg_top.toml (1.5 GHz) and signoff/cfg_top_1600.toml (1.6 GHz) add the grade's limits, design file,
-# functional constraints and the tile with its own grade's sign-off run.
+# Configuration loader top: what both grades and both outlines share. Each configuration adds its limits, design
+# file, functional constraints and the tile with its own sign-off run, and names its outline's layouts, spare list
+# and supply sources in [vars].
 related_clocks = [["clk", "axi_clk"]]   # axi_clk is divided from clk outside, edges aligned
 
 [files]
-synth = "build/cfg_top/synth/synth.v"
-def = "build/cfg_top/flow/final.def"
-gds = "build/cfg_top/flow/final.gds"
+synth = "$layouts/cfg_top/synth/synth.v"
+def = "$layouts/cfg_top/flow/final.def"
+gds = "$layouts/cfg_top/flow/final.gds"
 
 # The committed list of spare cells and revision ties is the one that make views writes from the routed top
 [[rebuilt]]
-committed = "doc/spares_cfg_top.csv"
-built = "build/views/cfg_top/cfg_top_spares.csv"
+committed = "$spares"
+built = "$layouts/views/cfg_top/cfg_top_spares.csv"
 
 
 # PORT BUDGETS
@@ -105,8 +105,8 @@ names = ["cm_req_addr[0]", "cm_req_addr[1]", "cm_req_addr[2]", "cm_req_addr[3]",
 reason = "requests start on a 64-byte beat, so the low six address bits are always 0"
 
 [[rebuilt]]
-committed = "signoff/cfg_top_power.toml"
-built = "build/bump/cfg_top_sources.toml"
+committed = "$sources"
+built = "$layouts/bump/cfg_top_sources.toml"
 
 # SCAN
 [[inserted]]
