@@ -2,12 +2,20 @@
 import argparse
 import csv
 import math
+import os
 import re
 import sys
 from pathlib import Path
 
 COLUMNS = ["bump", "net", "x_um", "y_um", "row", "column", "pad_um", "layer"]
 TOLERANCE = 0.001               # um, the DEF's grid
+
+# Row outline: the array over the 498.24 x 253.44 um die, and the bumps of each rail whose centres lie over a tile.
+# The tile's size is its frozen outline, since the top's DEF holds only the tiles' places.
+ROWS_ARRAY = (10, 5)            # columns, rows
+ROWS_TILE = (121.824, 81.216)   # um
+ROWS_TILE_BUMPS = (2, 3)        # per rail and tile
+TILE_CELL = "cfg_tile"
 
 
 class Results:
@@ -111,6 +119,30 @@ def read_def(path, nets, layer):
     if scale is None or die is None:
         raise ValueError(f"{path}: no UNITS or DIEAREA")
     return die, straps, pins
+
+
+def read_tiles(path, size):
+    """Outlines of the tile instances in um, by name, from the DEF's COMPONENTS."""
+    scale = None
+    tiles = {}
+    section = False
+    place = re.compile(rf"^-\s+(\S+)\s+{TILE_CELL}\s.*\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                scale = int(text.split()[3])
+            elif text.startswith("COMPONENTS "):
+                section = True
+            elif text.startswith("END COMPONENTS"):
+                break
+            elif section:
+                found = place.match(text)
+                if found:
+                    width, height = size if found[4] in ("N", "S", "FN", "FS") else size[::-1]
+                    x, y = int(found[2]) / scale, int(found[3]) / scale
+                    tiles[found[1]] = (x, y, x + width, y + height)
+    return tiles
 
 
 def overlaps(a, b):
@@ -220,6 +252,10 @@ def main():
     parser.add_argument("--ground", default="VSS")
     args = parser.parse_args()
     nets = (args.power, args.ground)
+    outline = os.environ.get("OUTLINE") or "stacks"
+    if outline not in ("stacks", "rows"):
+        print(f"FAIL input: OUTLINE is stacks or rows, not {outline}")
+        sys.exit(2)
 
     missing = [path for path in (args.map, args.picture, args.def_file) if not Path(path).is_file() or Path(path).stat().st_size == 0]
     for path in missing:
@@ -290,6 +326,27 @@ def main():
         count = sum(1 for bump in bumps if bump["net"] == net)
         results.check(count == expected, f"count/{net}", f"{count} bumps, the die of {die[2] - die[0]:g} x "
                       f"{die[3] - die[1]:g} um takes {expected}")
+
+    # ROW OUTLINE
+    if outline == "rows":
+        columns = sorted({bump["column"] for bump in bumps})
+        rows = sorted({bump["row"] for bump in bumps})
+        results.check(columns == list(range(ROWS_ARRAY[0])) and rows == list(range(ROWS_ARRAY[1])), "array/shape",
+                      f"{len(columns)} columns by {len(rows)} rows, the row outline takes {ROWS_ARRAY[0]} by {ROWS_ARRAY[1]}")
+        try:
+            tiles = read_tiles(args.def_file, ROWS_TILE)
+        except (OSError, ValueError, TypeError) as error:
+            tiles = {}
+            print(f"FAIL input: {error}")
+        results.check(len(tiles) == 8, "tiles/found", f"{len(tiles)} instances of {TILE_CELL} in {args.def_file}, 8 expected")
+        low, high = ROWS_TILE_BUMPS
+        for name in sorted(tiles, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
+            box = tiles[name]
+            over = [bump for bump in bumps if box[0] <= bump["x"] <= box[2] and box[1] <= bump["y"] <= box[3]]
+            for net in nets:
+                count = sum(1 for bump in over if bump["net"] == net)
+                results.check(low <= count <= high, f"tiles/{name}_{net}",
+                              f"{count} {net} bumps over {name} at ({box[0]:g}, {box[1]:g}), {low} to {high} wanted")
 
     # PICTURE
     try:

@@ -1,6 +1,11 @@
 set block_name $::env(CHECK_BLOCK)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set groups [expr {[info exists ::env(CHECK_GROUPS)] && $::env(CHECK_GROUPS) ne "" ? $::env(CHECK_GROUPS) : {utilization keepouts pins orientation scan layers spares}}]
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "stacks"}]
+if {$outline ni {stacks rows}} {
+  puts "FAIL outline: OUTLINE is stacks or rows, not $outline"
+  exit 1
+}
 
 # TARGETS
 set final_utilization 64.0
@@ -10,6 +15,11 @@ set max_chain 400
 set chain_balance 0.05
 set tile_cell cfg_tile
 set stack_rows 4
+set row_tiles 4
+set row_pin_layer M3                            ;# every signal pin of the row tile, and the top's ports beside them
+set row_supply_layer M6
+set row_end_layers {M4 M6}                      ;# the row top's ports at the west end of the spine
+set level_tolerance 0.001                       ;# um from a row top's port to its tile pin, the DEF's grid
 array set max_signal_layer {cfg_tile M6 cfg_top M7}
 array set supply_layers {cfg_tile {M6} cfg_top {M7 M8 M9}}
 set spare_spacing 25.0                          ;# um, Manhattan from a logic cell's centre to a group's centre
@@ -76,6 +86,58 @@ proc edge_of {bterm} {
   if {$y0 <= [um [$die yMin]] + 0.001} { return south }
   if {$y1 >= [um [$die yMax]] - 0.001} { return north }
   return inside
+}
+
+proc bterm_layers {bterm} {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $layers} { lappend layers $layer }
+    }
+  }
+  return $layers
+}
+
+# Row top: inner edges of the south and north rows of tiles and the spine's rows between them, in database units.
+# Without spine rows the spine spans the whole gap.
+# Rows under a placement blockage belong to a channel, and the row top keeps them there only so that every row
+# height has a row
+proc under_blockage {box} {
+  foreach blockage [$::block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc row_spine {} {
+  set south [$::die yMin]
+  set north [$::die yMax]
+  dict for {index inst} $::tiles {
+    if {$index < $::row_tiles} {
+      set south [expr {max($south, [[$inst getBBox] yMax])}]
+    } else {
+      set north [expr {min($north, [[$inst getBBox] yMin])}]
+    }
+  }
+  set low $north
+  set high $south
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[under_blockage $box]} continue
+    if {[$box yMin] >= $south && [$box yMax] <= $north} {
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+  }
+  if {$low > $high} {
+    set low $south
+    set high $north
+  }
+  list $south $low $high $north
 }
 
 # Tile pin that a port alone reaches, straight or through its port buffer and the buffers that repairs added
@@ -154,39 +216,55 @@ if {"utilization" in $groups} {
 }
 
 # KEEP-OUTS
-# Plain channels between each stack and the spine and between the tiles of a stack: no cell, at most 10 um
+# Plain channels between each stack (row) of tiles and the spine and between its tiles: no cell, at most 10 um
 if {"keepouts" in $groups} {
   if {$block_name eq "cfg_tile"} {
     puts "INFO keepouts: the tile has no channels"
   } else {
     set channels {}
-    set west_right 0
-    set east_left [$die xMax]
-    dict for {index inst} $tiles {
-      set box [$inst getBBox]
-      if {$index < $stack_rows} {
-        set west_right [expr {max($west_right, [$box xMax])}]
-      } else {
-        set east_left [expr {min($east_left, [$box xMin])}]
+    if {$outline eq "rows"} {
+      lassign [row_spine] south_inner spine_low spine_high north_inner
+      set west_end [tcl::mathfunc::min {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMin }]]
+      set east_end [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMax }]]
+      lappend channels "south row to spine" [list $west_end $south_inner $east_end $spine_low]
+      lappend channels "spine to north row" [list $west_end $spine_high $east_end $north_inner]
+      for {set column 0} {$column < $row_tiles - 1} {incr column} {
+        foreach first [list $column [expr {$column + $row_tiles}]] {
+          set west [[dict get $tiles $first] getBBox]
+          set east [[dict get $tiles [expr {$first + 1}]] getBBox]
+          lappend channels "u_tile$first to u_tile[expr {$first + 1}]" \
+            [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+        }
       }
-    }
-    set spine_left $east_left
-    set spine_right $west_right
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[$box xMin] >= $west_right && [$box xMax] <= $east_left} {
-        set spine_left [expr {min($spine_left, [$box xMin])}]
-        set spine_right [expr {max($spine_right, [$box xMax])}]
+    } else {
+      set west_right 0
+      set east_left [$die xMax]
+      dict for {index inst} $tiles {
+        set box [$inst getBBox]
+        if {$index < $stack_rows} {
+          set west_right [expr {max($west_right, [$box xMax])}]
+        } else {
+          set east_left [expr {min($east_left, [$box xMin])}]
+        }
       }
-    }
-    lappend channels "west stack to spine" [list $west_right [$die yMin] $spine_left [$die yMax]]
-    lappend channels "spine to east stack" [list $spine_right [$die yMin] $east_left [$die yMax]]
-    for {set row 0} {$row < $stack_rows - 1} {incr row} {
-      foreach first [list $row [expr {$row + $stack_rows}]] {
-        set low [dict get $tiles $first]
-        set high [dict get $tiles [expr {$first + 1}]]
-        lappend channels "u_tile$first to u_tile[expr {$first + 1}]" \
-          [list [[$low getBBox] xMin] [[$low getBBox] yMax] [[$low getBBox] xMax] [[$high getBBox] yMin]]
+      set spine_left $east_left
+      set spine_right $west_right
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $west_right && [$box xMax] <= $east_left} {
+          set spine_left [expr {min($spine_left, [$box xMin])}]
+          set spine_right [expr {max($spine_right, [$box xMax])}]
+        }
+      }
+      lappend channels "west stack to spine" [list $west_right [$die yMin] $spine_left [$die yMax]]
+      lappend channels "spine to east stack" [list $spine_right [$die yMin] $east_left [$die yMax]]
+      for {set row 0} {$row < $stack_rows - 1} {incr row} {
+        foreach first [list $row [expr {$row + $stack_rows}]] {
+          set low [dict get $tiles $first]
+          set high [dict get $tiles [expr {$first + 1}]]
+          lappend channels "u_tile$first to u_tile[expr {$first + 1}]" \
+            [list [[$low getBBox] xMin] [[$low getBBox] yMax] [[$low getBBox] xMax] [[$high getBBox] yMin]]
+        }
       }
     }
     foreach {name box} $channels {
@@ -208,7 +286,138 @@ if {"keepouts" in $groups} {
 
 # PIN SIDES
 if {"pins" in $groups} {
-  if {$block_name eq "cfg_tile"} {
+  if {$block_name eq "cfg_tile" && $outline eq "rows"} {
+    # Outer edge north, inner edge south, in the tile's own frame
+    set outer {}
+    set inner {}
+    set middle {}
+    set scan {}
+    set bands {}
+    set off_layer {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      set layers [bterm_layers $bterm]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layers ne $row_supply_layer} { lappend off_layer "$name ([join $layers /])" }
+        continue
+      }
+      if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {$layers ne $row_pin_layer} { lappend off_layer "$name ([join $layers /])" }
+      set edge [edge_of $bterm]
+      lassign [bterm_box $bterm] x0 y0 x1 y1
+      set port [pe_index $name]
+      if {$port >= 0} {
+        if {$edge ne "north"} { lappend outer $name }
+        dict lappend bands $port $x0
+      } elseif {[regexp {^scan_(in|out|en)} $name]} {
+        if {$edge ne "north"} { lappend outer $name }
+        lappend scan $x1
+      } else {
+        if {$edge ne "south"} { lappend inner $name }
+        lappend middle [expr {($x0 + $x1) / 2}]
+      }
+    }
+    item pins/outer [expr {![llength $outer]}] "[llength $outer] PE or scan pins off the north edge [lrange $outer 0 2]"
+    item pins/inner [expr {![llength $inner]}] "[llength $inner] link, done, commit, clock or reset pins off the south edge [lrange $inner 0 2]"
+    item pins/layers [expr {![llength $off_layer]}] \
+      "[llength $off_layer] pins off $row_pin_layer (signals) or $row_supply_layer (supply) [lrange $off_layer 0 2]"
+    set width [um [$die dx]]
+    if {[llength $middle]} {
+      set centre [expr {([tcl::mathfunc::min {*}$middle] + [tcl::mathfunc::max {*}$middle]) / 2}]
+      item pins/inner_middle [expr {abs($centre - $width / 2) <= $width / 8}] \
+        [format "inner pins centred at %.1f um of %.1f, within an eighth of the width of the middle" $centre $width]
+    } else {
+      item pins/inner_middle 0 "no inner pins"
+    }
+    set order [expr {[dict size $bands] == 8}]
+    for {set port 1} {$port < 8 && $order} {incr port} {
+      if {![dict exists $bands $port] || ![dict exists $bands [expr {$port - 1}]]} {
+        set order 0
+      } elseif {[tcl::mathfunc::min {*}[dict get $bands $port]] <= [tcl::mathfunc::max {*}[dict get $bands [expr {$port - 1}]]]} {
+        set order 0
+      }
+    }
+    item pins/pe_order $order "PE ports 0 to 7 ([dict size $bands] found) from west to east, each port's pins together"
+    item pins/scan_west [expr {[llength $scan] && [dict exists $bands 0] && [tcl::mathfunc::max {*}$scan] < [tcl::mathfunc::min {*}[dict get $bands 0]]}] \
+      "scan pins west of PE port 0 on the outer edge"
+  } elseif {$outline eq "rows"} {
+    # A port wired to one tile pin sits on its row's die edge, level with that pin and on its layer. Every other port
+    # sits on the west edge between the rows of tiles, as the stacks' end ports between the stacks.
+    lassign [row_spine] south_inner spine_low spine_high north_inner
+    set misplaced {}
+    set off_level {}
+    set off_layer {}
+    set bands {}
+    set scan_ends {}
+    set worst_level 0.0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+      set name [$bterm getName]
+      set edge [edge_of $bterm]
+      set layers [bterm_layers $bterm]
+      lassign [bterm_box $bterm] x0 y0 x1 y1
+      set pin [tile_pin_of $bterm]
+      if {$pin ne ""} {
+        regexp {u_tile([0-9]+)$} [[$pin getInst] getName] -> index
+        set side [expr {$index < $row_tiles ? "south" : "north"}]
+        if {$edge ne $side} {
+          lappend misplaced "$name (u_tile$index, $edge)"
+        }
+        set pin_box [$pin getBBox]
+        set offset [expr {abs(($x0 + $x1) / 2 - [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]])}]
+        set worst_level [expr {max($worst_level, $offset)}]
+        if {$offset > $level_tolerance} {
+          lappend off_level [format "%s %.3f um from u_tile%d/%s" $name $offset $index [[$pin getMTerm] getName]]
+        }
+        if {$layers ne $row_pin_layer} { lappend off_layer "$name ([join $layers /])" }
+        set port [pe_index $name]
+        if {$port >= 0} {
+          dict lappend bands $index [expr {$port % 8}] $x0 $x1
+        } elseif {[regexp {^scan_(in|out)} $name]} {
+          dict lappend scan_ends $index $x1
+        }
+      } else {
+        if {$edge ne "west" || $y0 < [um $south_inner] || $y1 > [um $north_inner]} {
+          lappend misplaced "$name ($edge)"
+        }
+        foreach layer $layers {
+          if {$layer ni $row_end_layers} {
+            lappend off_layer "$name ([join $layers /])"
+            break
+          }
+        }
+      }
+    }
+    item pins/sides [expr {![llength $misplaced]}] \
+      "[llength $misplaced] ports neither on their tile row's die edge nor at the west end of the spine [lrange $misplaced 0 3]"
+    item pins/level [expr {[dict size $bands] && ![llength $off_level]}] [format \
+      "ports beside the tiles at most %.3f um in x from their tile pin, %d over %.3f um %s" \
+      $worst_level [llength $off_level] $level_tolerance [lrange $off_level 0 2]]
+    item pins/layers [expr {![llength $off_layer]}] \
+      "[llength $off_layer] ports off $row_pin_layer beside the tiles or off [join $row_end_layers /] at the west end [lrange $off_layer 0 3]"
+    set disorder {}
+    dict for {index list} $bands {
+      set low {}
+      set high {}
+      foreach {port x0 x1} $list {
+        dict lappend low $port $x0
+        dict lappend high $port $x1
+      }
+      for {set port 1} {$port < 8} {incr port} {
+        if {![dict exists $low $port] || ![dict exists $high [expr {$port - 1}]]} {
+          lappend disorder "u_tile$index port $port missing"
+        } elseif {[tcl::mathfunc::min {*}[dict get $low $port]] < [tcl::mathfunc::max {*}[dict get $high [expr {$port - 1}]]]} {
+          lappend disorder "u_tile$index port $port"
+        }
+      }
+      if {[dict exists $scan_ends $index] && [dict exists $low 0]
+          && [tcl::mathfunc::max {*}[dict get $scan_ends $index]] > [tcl::mathfunc::min {*}[dict get $low 0]]} {
+        lappend disorder "u_tile$index scan"
+      }
+    }
+    item pins/pe_order [expr {[dict size $bands] == 2 * $row_tiles && ![llength $disorder]}] \
+      "PE ports of [dict size $bands] tiles in PE order from west to east, scan ports west of them [lrange $disorder 0 3]"
+  } elseif {$block_name eq "cfg_tile"} {
     # Outer edge west, inner edge east, in the tile's own frame
     set outer {}
     set inner {}
@@ -300,10 +509,29 @@ if {"pins" in $groups} {
 }
 
 # MACRO ORIENTATION
-# Tiles 0 to 3 west and R0, tiles 4 to 7 east and MY, each stack south to north, pairs level
+# Stacks: tiles 0 to 3 west and R0, tiles 4 to 7 east and MY, each stack south to north, pairs level.
+# Rows: tiles 0 to 3 south and MX, tiles 4 to 7 north and R0, each row west to east, pairs level.
 if {"orientation" in $groups} {
   if {$block_name eq "cfg_tile"} {
     puts "INFO orientation: the tile has no macros"
+  } elseif {$outline eq "rows"} {
+    item orientation/count [expr {[dict size $tiles] == 2 * $row_tiles}] "[dict size $tiles] instances of $tile_cell"
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    dict for {index inst} $tiles {
+      set box [$inst getBBox]
+      set south [expr {$index < $row_tiles}]
+      set want [expr {$south ? "MX" : "R0"}]
+      set ok [expr {[$inst getOrient] eq $want && ($south ? [$box yMax] <= $middle : [$box yMin] >= $middle)}]
+      set column [expr {$index % $row_tiles}]
+      if {$column > 0 && [dict exists $tiles [expr {$index - 1}]]} {
+        set ok [expr {$ok && [$box xMin] > [[[dict get $tiles [expr {$index - 1}]] getBBox] xMin]}]
+      }
+      if {!$south && [dict exists $tiles [expr {$index - $row_tiles}]]} {
+        set ok [expr {$ok && [$box xMin] == [[[dict get $tiles [expr {$index - $row_tiles}]] getBBox] xMin]}]
+      }
+      item orientation/u_tile$index $ok [format "%s at (%.3f, %.3f), wants %s in the %s row, column %d" \
+        [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $want [expr {$south ? "south" : "north"}] $column]
+    }
   } else {
     item orientation/count [expr {[dict size $tiles] == 2 * $stack_rows}] "[dict size $tiles] instances of $tile_cell"
     set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -520,12 +748,18 @@ if {"spares" in $groups && $stage ne "final"} {
     }
   }
 
-  # Group centres; at the top, groups outside the tile stacks stand in the edge strips
+  # Group centres; at the top, groups outside the tile stacks (beyond the rows of tiles) stand in the edge strips
   set west_outer [$die xMin]
   set east_outer [$die xMax]
   if {[dict size $tiles]} {
     set west_outer [tcl::mathfunc::min {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMin }]]
     set east_outer [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMax }]]
+  }
+  set south_outer [$die yMin]
+  set north_outer [$die yMax]
+  if {[dict size $tiles]} {
+    set south_outer [tcl::mathfunc::min {*}[lmap inst [dict values $tiles] { [$inst getBBox] yMin }]]
+    set north_outer [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] { [$inst getBBox] yMax }]]
   }
   set centres {}
   set strip_groups {}
@@ -534,13 +768,24 @@ if {"spares" in $groups && $stage ne "final"} {
     set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2.0}]
     set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2.0}]
     dict set centres $group [list $x $y]
-    if {$x < $west_outer || $x > $east_outer} { lappend strip_groups $group }
+    if {$outline eq "rows" ? $y < $south_outer || $y > $north_outer : $x < $west_outer || $x > $east_outer} {
+      lappend strip_groups $group
+    }
   }
 
   set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
   set spine_groups [expr {[dict size $spare_groups] - [llength $strip_groups]}]
   set where [expr {[llength $strip_groups] ? " ($spine_groups in the spine, [llength $strip_groups] in the edge strips)" : ""}]
-  item spares/groups [expr {[dict size $spare_groups] > 0}] \
+  set groups_ok [expr {[dict size $spare_groups] > 0}]
+
+  # The row top holds a line of groups in each of its north and south strips
+  if {$outline eq "rows" && $block_name eq "cfg_top"} {
+    set south_strip [llength [lmap group $strip_groups { if {[lindex [dict get $centres $group] 1] > $south_outer} continue; set group }]]
+    set north_strip [expr {[llength $strip_groups] - $south_strip}]
+    set where " ($spine_groups in the spine, $south_strip in the south strip, $north_strip in the north strip)"
+    set groups_ok [expr {$groups_ok && $spine_groups > 0 && $south_strip > 0 && $north_strip > 0}]
+  }
+  item spares/groups $groups_ok \
     [format "%d groups%s of %d cells, %.1f um2, %.2f%% of the level's %.1f um2 of cells" \
     [dict size $spare_groups] $where $spare_count $spare_area $share $cell_area]
 

@@ -1,6 +1,11 @@
 set block_name $::env(CHECK_BLOCK)
 set items [expr {[info exists ::env(CHECK_ITEMS)] && $::env(CHECK_ITEMS) ne "" ? $::env(CHECK_ITEMS) : {slvt grid channels}}]
 source [file join [file dirname [info script]] .. flow lib kit.tcl]
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "stacks"}]
+if {$outline ni {stacks rows}} {
+  puts "FAIL outline: OUTLINE is stacks or rows, not $outline"
+  exit 1
+}
 
 # TARGETS
 set max_slvt_share 25.0                         ;# percent of cells, the specification, Floorplan
@@ -8,6 +13,7 @@ set max_channel 10.0                            ;# um, specification, Floorplan
 set tile_cell cfg_tile
 set tiles_per_cluster 8
 set stack_rows 4
+set row_tiles 4
 
 # Width and pitch of a VDD-VSS pair in um, by layer
 # Tile floorplan, Power grid
@@ -359,13 +365,71 @@ if {"grid" in $items} {
 }
 
 # CHANNELS
-# Gaps between neighbouring tiles of a stack and from each tile's inner edge to the spine's rows, from the placed
+# Gaps between neighbouring tiles of a stack (row) and from each tile's inner edge to the spine's rows, from the placed
 # tile outlines
 if {"channels" in $items} {
   if {$block_name eq $tile_cell} {
     puts "INFO channels: the tile has no channels"
   } elseif {[llength $tiles] != 2 * $stack_rows} {
     item channels/tiles 0 "[llength $tiles] instances of $tile_cell, planned [expr {2 * $stack_rows}]"
+  } elseif {$outline eq "rows"} {
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+    set south {}
+    set north {}
+    foreach inst $tiles {
+      set box [$inst getBBox]
+      if {([$box yMin] + [$box yMax]) / 2.0 < $middle} {
+        lappend south [list [$box xMin] $inst]
+      } else {
+        lappend north [list [$box xMin] $inst]
+      }
+    }
+    set south [lmap pair [lsort -integer -index 0 $south] { lindex $pair 1 }]
+    set north [lmap pair [lsort -integer -index 0 $north] { lindex $pair 1 }]
+    item channels/rows [expr {[llength $south] == $row_tiles && [llength $north] == $row_tiles}] \
+      "[llength $south] tiles in the south row and [llength $north] in the north row"
+
+    set south_edge [tcl::mathfunc::max {*}[lmap inst $south { [$inst getBBox] yMax }]]
+    set north_edge [tcl::mathfunc::min {*}[lmap inst $north { [$inst getBBox] yMin }]]
+    # Rows under a placement blockage belong to a channel
+    set blocked [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    set spine {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set inside 0
+      foreach area $blocked {
+        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} { set inside 1 }
+      }
+      if {$inside} continue
+      if {[$box yMin] >= $south_edge && [$box yMax] <= $north_edge} {
+        lappend spine [$box yMin] [$box yMax]
+      }
+    }
+    if {![llength $spine]} {
+      item channels/spine 0 "no rows between the rows of tiles"
+    } else {
+      set spine_low [tcl::mathfunc::min {*}$spine]
+      set spine_high [tcl::mathfunc::max {*}$spine]
+      puts [format "INFO channels: spine rows from %.3f to %.3f um" [um $spine_low] [um $spine_high]]
+      foreach inst $south {
+        set gap [um [expr {$spine_low - [[$inst getBBox] yMax]}]]
+        item "channels/[$inst getName] to spine" [expr {$gap >= 0 && $gap <= $max_channel}] \
+          [format "%.3f um, at most %.0f um" $gap $max_channel]
+      }
+      foreach inst $north {
+        set gap [um [expr {[[$inst getBBox] yMin] - $spine_high}]]
+        item "channels/spine to [$inst getName]" [expr {$gap >= 0 && $gap <= $max_channel}] \
+          [format "%.3f um, at most %.0f um" $gap $max_channel]
+      }
+    }
+    foreach row [list $south $north] {
+      foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        item "channels/[$west getName] to [$east getName]" [expr {$gap >= 0 && $gap <= $max_channel}] \
+          [format "%.3f um, at most %.0f um" $gap $max_channel]
+      }
+    }
   } else {
     set die [$block getDieArea]
     set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]

@@ -22,8 +22,9 @@ define check_floorplan
 	  exit $${PIPESTATUS[0]}
 endef
 
-.PHONY: check-floorplan check-floorplan-cfg_tile check-floorplan-cfg_top check-floorplan-cases
-check-floorplan: check-floorplan-cfg_tile check-floorplan-cfg_top check-floorplan-cases
+.PHONY: check-floorplan check-floorplan-cfg_tile check-floorplan-cfg_top check-floorplan-cases check-floorplan-rows-cases
+check-floorplan: check-floorplan-cfg_tile check-floorplan-cfg_top check-floorplan-cases \
+  $(if $(filter rows,$(OUTLINE)),check-floorplan-rows-cases)
 
 check-floorplan-cfg_tile: SHELL := /bin/bash
 check-floorplan-cfg_tile:
@@ -46,28 +47,29 @@ check-floorplan-cfg_top:
 
 # The spare cases read the tile's setup for the group contents, and stand one large cell in for the tile's logic so
 # that the spares' share stays in its band
-CHECK_CASE_SETUP = BLOCK=cfg_tile BLOCK_DIR=flow/cfg_tile FLOW_LIB=flow/lib FLOW_HOME=$(FLOW_HOME) RESULTS=$(dir $(CHECK_CASE_LOG)) THREADS=1
+CHECK_CASE_SETUP = OUTLINE=stacks BLOCK=cfg_tile BLOCK_DIR=flow/cfg_tile FLOW_LIB=flow/lib FLOW_HOME=$(FLOW_HOME) RESULTS=$(dir $(CHECK_CASE_LOG)) THREADS=1
 CHECK_CASE_SPARES = $(CHECK_CASE_SETUP) CHECK_BLOCK=cfg_tile CHECK_STAGE=final CHECK_GROUPS=spares \
                     CHECK_LEFS="$(CHECK_KIT_LEFS) tests/cases/logic_block.lef"
 
 # East tile 5 placed R0 instead of MY, a tile far below its utilization, chains of one and two flops, a cell far from
-# every spare group and a group short of a cell: the check must fail on each
+# every spare group and a group short of a cell: the check must fail on each. The cases are of the stacks outline
+# whichever outline the run builds.
 check-floorplan-cases:
 	@mkdir -p $(dir $(CHECK_CASE_LOG))
-	@if CHECK_BLOCK=cfg_top CHECK_GROUPS=orientation CHECK_DEF=tests/cases/top_tile_not_mirrored.def \
+	@if OUTLINE=stacks CHECK_BLOCK=cfg_top CHECK_GROUPS=orientation CHECK_DEF=tests/cases/top_tile_not_mirrored.def \
 	    CHECK_LEFS="$(CHECK_KIT_LEFS) tests/cases/tile_outline.lef" \
 	    $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASE_LOG) 2>&1; then \
 	  echo "check-floorplan-cases: the unmirrored tile passed"; exit 1; fi
 	@grep -q '^FAIL orientation/u_tile5:' $(CHECK_CASE_LOG) || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
 	@grep '^FAIL' $(CHECK_CASE_LOG)
 	@echo "check-floorplan-cases: the unmirrored tile fails as it must"
-	@if CHECK_BLOCK=cfg_tile CHECK_STAGE=final CHECK_GROUPS=utilization CHECK_DEF=tests/cases/tile_low_utilization.def \
+	@if OUTLINE=stacks CHECK_BLOCK=cfg_tile CHECK_STAGE=final CHECK_GROUPS=utilization CHECK_DEF=tests/cases/tile_low_utilization.def \
 	    CHECK_LEFS="$(CHECK_KIT_LEFS)" $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASE_LOG) 2>&1; then \
 	  echo "check-floorplan-cases: the tile at low utilization passed"; exit 1; fi
 	@grep -q '^FAIL utilization:' $(CHECK_CASE_LOG) || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
 	@grep '^FAIL' $(CHECK_CASE_LOG)
 	@echo "check-floorplan-cases: the tile at low utilization fails as it must"
-	@if CHECK_BLOCK=cfg_tile CHECK_STAGE=final CHECK_GROUPS=scan CHECK_DEF=tests/cases/tile_unbalanced_chains.def \
+	@if OUTLINE=stacks CHECK_BLOCK=cfg_tile CHECK_STAGE=final CHECK_GROUPS=scan CHECK_DEF=tests/cases/tile_unbalanced_chains.def \
 	    CHECK_LEFS="$(CHECK_KIT_LEFS)" $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_CASE_LOG) 2>&1; then \
 	  echo "check-floorplan-cases: the unbalanced chains passed"; exit 1; fi
 	@grep -q '^FAIL scan/balance:' $(CHECK_CASE_LOG) || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
@@ -87,3 +89,26 @@ check-floorplan-cases:
 	  || { cat $(CHECK_CASE_LOG); echo "check-floorplan-cases: failed for another reason"; exit 1; }
 	@grep '^FAIL' $(CHECK_CASE_LOG)
 	@echo "check-floorplan-cases: the group short of a cell fails as it must"
+
+# Row outline: north tile 5 placed R90, and the row tile with PE port 1's data bit 64 on its inner (south) edge. Each
+# must fail on its own item alone, whichever outline the run builds.
+CHECK_ROWS_CASE_LOG = $(BUILD)/checks/floorplan_rows_case.log
+
+check-floorplan-rows-cases:
+	@mkdir -p $(dir $(CHECK_ROWS_CASE_LOG))
+	@if OUTLINE=rows CHECK_BLOCK=cfg_top CHECK_GROUPS=orientation CHECK_DEF=tests/cases/rows_top_tile_turned.def \
+	    CHECK_LEFS="$(CHECK_KIT_LEFS) tests/cases/rows_tile_outline.lef" \
+	    $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_ROWS_CASE_LOG) 2>&1; then \
+	  echo "check-floorplan-rows-cases: the turned tile passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(CHECK_ROWS_CASE_LOG))" = 1 && grep -q '^FAIL orientation/u_tile5: R90 ' $(CHECK_ROWS_CASE_LOG) \
+	  || { cat $(CHECK_ROWS_CASE_LOG); echo "check-floorplan-rows-cases: failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CHECK_ROWS_CASE_LOG)
+	@echo "check-floorplan-rows-cases: the turned tile fails as it must"
+	@if OUTLINE=rows CHECK_BLOCK=cfg_tile CHECK_GROUPS=pins CHECK_DEF=tests/cases/rows_tile_pin_inner.def CHECK_LEFS="$(CHECK_KIT_LEFS)" \
+	    $(CHECK_OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_ROWS_CASE_LOG) 2>&1; then \
+	  echo "check-floorplan-rows-cases: the PE pin on the inner edge passed"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(CHECK_ROWS_CASE_LOG))" = 1 \
+	  && grep -q '^FAIL pins/outer: 1 PE or scan pins off the north edge {pe_write_data\[64\]}' $(CHECK_ROWS_CASE_LOG) \
+	  || { cat $(CHECK_ROWS_CASE_LOG); echo "check-floorplan-rows-cases: failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CHECK_ROWS_CASE_LOG)
+	@echo "check-floorplan-rows-cases: the PE pin on the inner edge fails as it must"

@@ -40,8 +40,8 @@ define layout_check_level
 	echo "check-layout-$(1): pass"
 endef
 
-.PHONY: check-layout check-layout-cfg_tile check-layout-cfg_top check-layout-cases
-check-layout: check-layout-cfg_tile check-layout-cfg_top check-layout-cases
+.PHONY: check-layout check-layout-cfg_tile check-layout-cfg_top check-layout-cases check-layout-rows-cases
+check-layout: check-layout-cfg_tile check-layout-cfg_top check-layout-cases $(if $(filter rows,$(OUTLINE)),check-layout-rows-cases)
 
 check-layout-cfg_tile:
 	$(call layout_check_copy,cfg_tile,$(BUILD)/cfg_tile/flow/final.def final.def $(BUILD)/cfg_tile/flow/final.v final.v \
@@ -79,11 +79,17 @@ check-layout-cases:
 	  'FAIL slvt/cfg_tile: 37.50% SLVT')
 	$(call layout_check_case,grid,CHECK_BLOCK=cfg_tile CHECK_ITEMS=grid CHECK_DEF=tests/cases/tile_grid_narrow.def,\
 	  'FAIL grid/M5/width:' 'FAIL grid/M6/nets:' 'PASS grid/M5/pitch:' 'PASS grid/M1/width:')
-	$(call layout_check_case,channels,CHECK_BLOCK=cfg_top CHECK_ITEMS=channels CHECK_DEF=tests/cases/top_tile_moved.def \
+	$(call layout_check_case,channels,OUTLINE=stacks CHECK_BLOCK=cfg_top CHECK_ITEMS=channels CHECK_DEF=tests/cases/top_tile_moved.def \
 	  CHECK_LEFS=tests/cases/tile_outline.lef,'FAIL channels/spine to u_tile5: 17.040 um' 'PASS channels/spine to u_tile4:')
 	$(call layout_check_case,slew,CHECK_BLOCK=clock_slew CHECK_ITEMS=slew CHECK_MODE=func CHECK_CORNER=slow \
 	  CHECK_NETLIST=tests/cases/clock_slew.v CHECK_SPEF=tests/cases/clock_slew.spef CHECK_SDC=tests/cases/clock_slew.sdc,\
 	  'FAIL slew/func/slow:')
+
+# North tile 5 of the row outline placed 12 um further from the spine
+check-layout-rows-cases:
+	$(call layout_check_case,rows_channels,OUTLINE=rows CHECK_BLOCK=cfg_top CHECK_ITEMS=channels \
+	  CHECK_DEF=tests/cases/rows_top_tile_moved.def CHECK_LEFS=tests/cases/rows_tile_outline.lef,\
+	  'FAIL channels/spine to u_tile5: 17.220 um' 'PASS channels/spine to u_tile4:' 'PASS channels/u_tile4 to u_tile5:')
 
 # TILE VIEW PERIOD
 # The top's sign-off checks the tile's clock pins against the minimum period of the tile's slow view, which leaves
