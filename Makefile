@@ -12,9 +12,16 @@ $(error OUTLINE is stacks or rows, not $(OUTLINE))
 endif
 BUILD   ?= build
 OUTLINE_SUFFIX := $(if $(filter rows,$(OUTLINE)),_rows)
+OUTLINE_MAKE   := make$(if $(OUTLINE_SUFFIX), OUTLINE=$(OUTLINE))
 export OUTLINE
 $(foreach level,cfg_tile cfg_top,$(eval BLOCK_DIR_$(level) := flow/$(level)$(OUTLINE_SUFFIX)) \
   $(eval BLOCK_SETUP_$(level) := $(sort flow/$(level)/setup.tcl flow/$(level)$(OUTLINE_SUFFIX)/setup.tcl)))
+
+# GRADES
+# The row outline is signed off at 1.5 GHz alone, so the tile's view is held to that grade's period
+ifeq ($(OUTLINE),rows)
+VIEW_PERIOD_PS ?= 666.667
+endif
 
 # THREADS
 # A layout repeats exactly only at the thread count that it ran with, and every recorded run used 4, so every

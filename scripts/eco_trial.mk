@@ -46,7 +46,7 @@ endef
 # check starts from the final DEF, because sign-off's tools cannot read a database of the router's newer schema.
 define eco_trial_config
 	@printf '%s\n' \
-	  'include = "signoff/$(1).limits.toml"' \
+	  'include = "signoff/$(1)$(OUTLINE_SUFFIX).limits.toml"' \
 	  'design = "$(if $(filter cfg_top,$(1)),design.json,designs/$(1).json)"' \
 	  '' \
 	  '[files]' \

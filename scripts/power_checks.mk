@@ -48,13 +48,13 @@ same_netlist = test "$$(awk '$$2 == "$(TOP_OUT)/final.v" || $$2 == "$(IR_ACTIVIT
 other_netlist = echo "FAIL input: the peak activity was simulated on another netlist than $(TOP_OUT)/final.v"; exit 2
 
 # PEAK ACTIVITY
-# The routed top runs the workload in the simulator with the tiles as RTL, at the 1.6 GHz grade's period, and the
-# top's own nets are dumped.
+# The routed top runs the workload in the simulator with the tiles as RTL, at the 1.6 GHz grade's period (the row
+# outline's at 1.5 GHz, its only grade), and the top's own nets are dumped.
 # The dump between the FIGURE lines of the same run becomes the activity of every pin of the top's instances.
 # The run is redone when the content of its inputs changes, and the dump is removed once it has been read.
 IR_ACTIVITY_NETLIST ?= $(TOP_OUT)/final.v
 IR_ACTIVITY_RUN     := workload
-IR_ACTIVITY_DESIGN  := designs/cfg_top_1600.json
+IR_ACTIVITY_DESIGN  := $(if $(filter rows,$(OUTLINE)),design.json,designs/cfg_top_1600.json)
 IR_ACTIVITY_PERIOD   = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(IR_ACTIVITY_DESIGN))
 IR_ACTIVITY_MODELS  := $(BENCH_CELLS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 IR_ACTIVITY_BENCH   := tb/cfg_top_tb.sv tb/ir_activity_tb.sv

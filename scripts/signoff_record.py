@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the run record of make signoff from its step list, logs and the two sign-off reports."""
+"""Writes the run record of make signoff from its step list, logs and the sign-off reports."""
 import argparse
 import datetime
 import json
@@ -64,6 +64,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--steps", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--signoff", help="folder of the sign-off runs, by default the build folder's signoff/")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=["cfg_tile", "cfg_top"])
     parser.add_argument("--extra", nargs="*", default=[], help="text files whose lines go into the record as they are")
@@ -84,7 +85,7 @@ def main():
 
     reports = {}
     for level in levels:
-        path = Path(args.build) / "signoff" / level / "report.json"
+        path = Path(args.signoff or Path(args.build) / "signoff") / level / "report.json"
         reports[level] = json.loads(path.read_text()) if path.is_file() else None
 
     out = ["Sign-off run from make signoff", "==============================", ""]
@@ -128,7 +129,7 @@ def main():
             continue
         out.append(f"{name} ({verdict}, {seconds} s)::")
         out.append("")
-        out.extend("   " + line for line in excerpt(log, 6, KEEP_BUILD if name == "build" else KEEP))
+        out.extend("   " + line for line in excerpt(log, 6, KEEP_BUILD if name.split("/")[-1] == "build" else KEEP))
         out.append("")
 
     Path(args.out).write_text("\n".join(out))

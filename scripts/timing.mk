@@ -4,7 +4,12 @@
 # The layouts are copied first, so that every session reads one set even while a level is being rebuilt.
 FLAT_OUT     = $(BUILD)/flat_timing
 FLAT_INPUTS  = $(FLAT_OUT)/inputs
+# The row outline has no 1.6 GHz grade
+ifeq ($(OUTLINE),rows)
+FLAT_CASES   = func shift capture
+else
 FLAT_CASES   = func func_1600 shift capture
+endif
 FLAT_CORNERS = slow fast
 FLAT_JOBS    ?= 2
 FLAT_THREADS ?= $(THREADS)
