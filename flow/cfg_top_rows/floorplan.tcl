@@ -71,7 +71,8 @@ for {set column 1} {$column < $block::row_tiles} {incr column} {
 
 # ROWS AND TAPS
 # Rows stay in the spine and in the strips between the rows of tiles and the die edges, where the buffers of the
-# tiles' ports stand. Rows beside the tiles and in the channels go.
+# tiles' ports stand. Rows beside the tiles and in the channels go; the grid stage puts pieces of them back in the
+# channels once the rails are drawn.
 set units [$block getDbUnitsPerMicron]
 set south_strip [ord::microns_to_dbu $edge]
 set north_strip [ord::microns_to_dbu [expr {$height - $edge}]]
