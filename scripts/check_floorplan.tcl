@@ -101,21 +101,10 @@ proc bterm_layers {bterm} {
 
 # Row top: inner edges of the south and north rows of tiles and the spine's rows between them, in database units.
 # Without spine rows the spine spans the whole gap.
-# Rows under a placement blockage belong to a channel, and the row top keeps them there only so that every row
-# height has a row
-proc under_blockage {box} {
-  foreach blockage [$::block getBlockages] {
-    set area [$blockage getBBox]
-    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc row_spine {} {
   set south [$::die yMin]
   set north [$::die yMax]
+  set east [tcl::mathfunc::max {*}[lmap inst [dict values $::tiles] { [$inst getBBox] xMax }]]
   dict for {index inst} $::tiles {
     if {$index < $::row_tiles} {
       set south [expr {max($south, [[$inst getBBox] yMax])}]
@@ -127,7 +116,8 @@ proc row_spine {} {
   set high $south
   foreach row [$::block getRows] {
     set box [$row getBBox]
-    if {[under_blockage $box]} continue
+    # The rows beside the tiles are cut back to a few sites east of them, which hold only their taps
+    if {[$box xMin] >= $east} continue
     if {[$box yMin] >= $south && [$box yMax] <= $north} {
       set low [expr {min($low, [$box yMin])}]
       set high [expr {max($high, [$box yMax])}]

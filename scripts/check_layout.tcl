@@ -392,16 +392,12 @@ if {"channels" in $items} {
 
     set south_edge [tcl::mathfunc::max {*}[lmap inst $south { [$inst getBBox] yMax }]]
     set north_edge [tcl::mathfunc::min {*}[lmap inst $north { [$inst getBBox] yMin }]]
-    # Rows under a placement blockage belong to a channel
-    set blocked [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    # The rows beside the tiles are cut back to a few sites east of them, which hold only their taps
+    set east_edge [tcl::mathfunc::max {*}[lmap inst $tiles { [$inst getBBox] xMax }]]
     set spine {}
     foreach row [$block getRows] {
       set box [$row getBBox]
-      set inside 0
-      foreach area $blocked {
-        if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} { set inside 1 }
-      }
-      if {$inside} continue
+      if {[$box xMin] >= $east_edge} continue
       if {[$box yMin] >= $south_edge && [$box yMax] <= $north_edge} {
         lappend spine [$box yMin] [$box yMax]
       }

@@ -38,11 +38,13 @@ set spine_high [expr {$height - $spine_low}]
 puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, tile pitch %.3f um" \
   $width $height [expr {$spine_high - $spine_low}] $column_pitch]
 
-# The core spans the die's height, so that the strips along the north and south edges get rows, and stops short of
-# the west and east edges by whole sites. The grid's straps keep to the core, which leaves the west pins room to escape.
+# The core spans the die's height less a row at the south edge, so that the strips along the north and south edges
+# get rows while no rail or strap end crosses the die edge (a core from y = 0 put the south rail's half width and its
+# vias outside the die, run top-r3). It stops short of the west and east edges by whole sites. The grid's straps keep
+# to the core, which leaves the west pins room to escape.
 set core_margin [expr {floor($end / $kit::site_width) * $kit::site_width}]
 initialize_floorplan -site $kit::site -die_area [list 0 0 $width $height] \
-  -core_area [list $core_margin 0 [expr {$width - $core_margin}] $height]
+  -core_area [list $core_margin $kit::row_height [expr {$width - $core_margin}] $height]
 kit::make_layer_tracks $block::top_layer
 
 # MACROS
@@ -58,8 +60,8 @@ dict for {index inst} $tiles {
 }
 
 # KEEP-OUTS
-# Channels between the rows and the spine, and between the tiles of a row
-set right [expr {$width - $end}]
+# Channels between the rows and the spine, and between the tiles of a row, as wide as the rows of tiles
+set right [expr {$end + ($block::row_tiles - 1) * $column_pitch + $tile_width}]
 create_blockage -region [list $end [expr {$edge + $tile_height}] $right $spine_low]
 create_blockage -region [list $end $spine_high $right [expr {$height - $edge - $tile_height}]]
 for {set column 1} {$column < $block::row_tiles} {incr column} {
@@ -71,22 +73,34 @@ for {set column 1} {$column < $block::row_tiles} {incr column} {
 
 # ROWS AND TAPS
 # Rows stay in the spine and in the strips between the rows of tiles and the die edges, where the buffers of the
-# tiles' ports stand. Rows beside the tiles and in the channels go; the grid stage puts pieces of them back in the
-# channels once the rails are drawn.
+# tiles' ports stand. Rows beside the tiles and in the channels are cut back to the few sites between the east tiles
+# and the core's east edge, which take only their taps: the channels stay plain, and every row height keeps a tapped
+# row, since the placement check indexes the rows as one column (it stopped on run top-r2's rows) and judges each
+# row's distance to a tap (it failed run top-r3's untapped rows in the channels).
 set units [$block getDbUnitsPerMicron]
 set south_strip [ord::microns_to_dbu $edge]
 set north_strip [ord::microns_to_dbu [expr {$height - $edge}]]
 set spine_bottom [ord::microns_to_dbu $spine_low]
 set spine_top [ord::microns_to_dbu $spine_high]
-set removed 0
+set site_width [expr {int([ord::microns_to_dbu $kit::site_width])}]
+set core [$block getCoreArea]
+set tiles_east [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMax }]]
+set east_start [expr {[$core xMin] + (($tiles_east - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+set east_sites [expr {([$core xMax] - $east_start) / $site_width}]
+set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $south_strip || [$box yMin] >= $north_strip} continue
   if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
   odb::dbRow_destroy $row
-  incr removed
+  odb::dbRow_create $block $name $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+  incr cut
 }
-puts "rows: $removed beside the tiles and in the channels removed, [llength [$block getRows]] kept"
+puts "rows: $cut beside the tiles and in the channels cut back to $east_sites sites at the east end, [llength [$block getRows]] in all"
 tapcell -distance $block::tap_distance -tapcell_master $kit::tap_cell -endcap_master $kit::tap_cell \
   -halo_width_x 0 -halo_width_y 0
 

@@ -24,8 +24,10 @@ foreach layer {M5 M7} {
   set sets [expr {int(($core_width - 2 * $offset - $pitch / 2 - $width) / $pitch) + 1}]
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -number_of_straps $sets
 }
+# The M6 straps keep 2 um from the die's south edge, as the stacks top's keep from the core's, which puts every strap
+# clear of the tiles' horizontal edges; at 2 um from the core, one sat on the south row's edge (run top-r4).
 lassign [dict get $block::straps M6] width pitch
-add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset [expr {2.0 - [ord::dbu_to_microns [$core yMin]]}]
 foreach layer {M8 M9} {
   lassign [dict get $block::straps $layer] width pitch
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset 1.0 -extend_to_boundary
@@ -44,52 +46,6 @@ define_pdn_grid -name tiles -macro -cells [list $block::tile_cell] -voltage_doma
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $block::m6_m7_cut_pitch
 
 pdngen
-
-# CHANNEL ROWS
-# Every row height from the south edge to the north edge keeps a row, since the placement check indexes the rows as
-# one column. Where the floorplan took them out, pieces come back in the channels beside and between the tiles, after
-# the rails so that they carry none, and each under a placement blockage so that the channels stay plain.
-set core [$block getCoreArea]
-set rows [$block getRows]
-set site [[lindex $rows 0] getSite]
-set row_height [$site getHeight]
-set site_width [$site getWidth]
-set orients {}
-set present {}
-foreach row $rows {
-  set level [expr {([[$row getBBox] yMin] - [$core yMin]) / $row_height}]
-  dict set orients [expr {$level % 2}] [$row getOrient]
-  dict set present $level 1
-}
-set levels [lsort -integer [dict keys $present]]
-set tile_spans [lmap inst [block::tiles] { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-set pieces 0
-for {set level [lindex $levels 0]} {$level <= [lindex $levels end]} {incr level} {
-  if {[dict exists $present $level]} continue
-  set low [expr {[$core yMin] + $level * $row_height}]
-  set high [expr {$low + $row_height}]
-  set free [list [list [$core xMin] [$core xMax]]]
-  foreach span $tile_spans {
-    lassign $span left bottom right top
-    if {$top <= $low || $bottom >= $high} continue
-    set free [concat {*}[lmap interval $free {
-      lassign $interval from to
-      if {$right <= $from || $left >= $to} { list $interval } else {
-        lmap part [list [list $from $left] [list $right $to]] { if {[lindex $part 1] > [lindex $part 0]} { set part } else continue }
-      }
-    }]]
-  }
-  foreach interval $free {
-    lassign $interval from to
-    set start [expr {(($from - [$core xMin] + $site_width - 1) / $site_width) * $site_width + [$core xMin]}]
-    set sites [expr {($to - $start) / $site_width}]
-    if {$sites < 1} continue
-    odb::dbRow_create $block channel_row_$pieces $site $start $low [dict get $orients [expr {$level % 2}]] HORIZONTAL $sites $site_width
-    odb::dbBlockage_create $block $start $low [expr {$start + $sites * $site_width}] $high
-    incr pieces
-  }
-}
-puts "rows: $pieces pieces in the channels under placement blockages"
 
 # BUMP PINS
 # Each bump lands on the straps of its own net under its pad, and those pieces become the
