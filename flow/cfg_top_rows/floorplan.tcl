@@ -40,11 +40,13 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, tile pitch %.3f um" 
 
 # The core spans the die's height less a row at the south edge, so that the strips along the north and south edges
 # get rows while no rail or strap end crosses the die edge (a core from y = 0 put the south rail's half width and its
-# vias outside the die, run top-r3). It stops short of the west and east edges by whole sites. The grid's straps keep
-# to the core, which leaves the west pins room to escape.
+# vias outside the die, run top-r3). It stops short of the west edge by whole sites, since the grid's straps keep to
+# the core and so leave the west pins room to escape, and reaches to four sites from the east edge, so that the strip
+# east of the tiles is as wide as a regular strip of the grid (a strip of 0.27 um left slivers of strap, run top-r5).
 set core_margin [expr {floor($end / $kit::site_width) * $kit::site_width}]
+set east_margin [expr {4 * $kit::site_width}]
 initialize_floorplan -site $kit::site -die_area [list 0 0 $width $height] \
-  -core_area [list $core_margin $kit::row_height [expr {$width - $core_margin}] $height]
+  -core_area [list $core_margin $kit::row_height [expr {$width - $east_margin}] $height]
 kit::make_layer_tracks $block::top_layer
 
 # MACROS
@@ -73,8 +75,8 @@ for {set column 1} {$column < $block::row_tiles} {incr column} {
 
 # ROWS AND TAPS
 # Rows stay in the spine and in the strips between the rows of tiles and the die edges, where the buffers of the
-# tiles' ports stand. Rows beside the tiles and in the channels are cut back to the few sites between the east tiles
-# and the core's east edge, which take only their taps: the channels stay plain, and every row height keeps a tapped
+# tiles' ports stand. Rows beside the tiles and in the channels are cut back to the strip between the east tiles
+# and the core's east edge, which takes only their taps: the channels stay plain, and every row height keeps a tapped
 # row, since the placement check indexes the rows as one column (it stopped on run top-r2's rows) and judges each
 # row's distance to a tap (it failed run top-r3's untapped rows in the channels).
 set units [$block getDbUnitsPerMicron]
