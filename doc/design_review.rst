@@ -442,6 +442,71 @@ It also worked these cases with no fault: the AXI4-Lite paths at 580 ps; exact p
      - The text says 6.3 ps in ``func`` and 2.4 ps in ``shift``, the ``HB`` cells are dropped, and the routed SLVT step leaves flops, latches and clock gates as they are.
      - The specification's Speed grades section; the layout check's cell counts.
 
+Row outline review
+------------------
+
+The plan of the row outline (specification, Row outline) was read once against the requirements and the stacks outline's floorplan, power and timing notes, looking for faults against the area, pin, track, grid, IR, clock and scan budgets.
+No serious fault was shown. Two moderate and two minor faults were fixed in the plan, as below, and no locked limit was relaxed.
+The figures quoted from the stacks outline were measured on release 1.5's layouts.
+A second, independent reading also took the row outline's scripts and its first tile and top layouts (flow at 625 ps), and the stacks top rebuilt from the same checkout.
+It showed no serious fault, two moderate and three minor faults more (rows 5 to 9), so the section has four moderate and five minor faults in all.
+The text of the specification was corrected for each of them, and row 5 changed the row top's flow constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A spine of 70 um (80 um with its channels) offers about 1,520 horizontal tracks at 19 per um on M4 and M6. The six links beyond the first tile column, with their ``done``, ``done_error``, ``commit``, ``abort`` and reset wires, are 816 wires, 54% of those tracks and over the plan's half. Release 1.5's top already ended its global route one track over on one gcell edge of the south band with the 15% reserve.
+     - moderate
+     - The spine's height is set by the track count at about 76 um (86 um with the channels), so the die is about 498 x 253 um (126,300 um2), inside the 135,300 um2 goal.
+     - The row top's global route (overflow and congestion map) before detailed routing; the floorplan check's die and channel figures.
+   * - 2
+     - Two lines of spare groups, at a quarter and three quarters of the spine as in the stacks top, leave a cell at the edge of a 76 um spine, midway between groups 24 um apart, 19.1 + 12 = 31.1 um from the nearest centre, over the 25 um rule.
+     - moderate
+     - Three lines of groups, at one sixth, one half and five sixths of the spine's height, with groups at most 24 um apart along each line, so that no cell is more than about 24.7 um from a centre.
+     - The floorplan check's spare spacing on the row top.
+   * - 3
+     - The plan expected the north row's outer edge to give the worst drop, because the last bump row could lie up to 50 um from the north edge. In a die about 253 um tall the fifth bump row fits (its pads end at 235 um), and every die edge lies 23.2 to 28.4 um from its outer bumps.
+     - minor
+     - The expectation is dropped. Every tile has two or three bumps per rail over it, each instance is estimated from its counterpart in the stacks outline, and the report covers all eight.
+     - The per-instance IR report at 1.25 times peak power at 1.5 GHz on the row top.
+   * - 4
+     - The count of 846 pin places on M5 along the tile's 121.8 um outer edge ignores the M5 strap pairs, which keep a wire off 8 to 10 of every 56 tracks (226 to 293 of 1,692 in release 1.5's tile). About 700 to 730 places remain for 665 pins, a margin of 5 to 10%, with each port's pins split around five strap pairs.
+     - minor
+     - The tile's signal pins go on M3, which has no straps. One pin every third track (0.108 um) gives 1,128 places, 1,039 of them clear of the straps' via stacks.
+     - The row tile's pin placement; the floorplan check's pin layers and sides.
+   * - 5
+     - The section offers the row outline at 1.5 GHz only but gave no period for its layouts, and the row scripts take the stacks outline's flow constraints at 625 ps. The first row top ended at -8.2 ps of setup in the flow (``cm_rsp_data`` into ``u_skid.head_data``, 14 endpoints), which the flow's slack check reports although the same path keeps about +33 ps at 666.7 ps, and the flow left 2,366 of its cells (5.5%) in SLVT for that period.
+     - moderate
+     - The row top closes at 666.665 and 1,333.33 ps with the flow's own margins, from flow constraints of its own (``constraints/cfg_top_rows_flow.sdc``, run top-r2). The row tile keeps the stacks tile's netlist and flow constraints at 625 ps, since its view must leave the top a margin under 666.7 ps as the stacks tile's does under 625 ps, and it closes there with +20.0 ps.
+     - The row layouts rebuilt, with their setup at 666.7 ps and SLVT share in the stage summary; ``cfg_top_rows`` and ``cfg_tile_rows`` sign-off; the stacks layouts' DEF unchanged.
+   * - 6
+     - The section took the clock tree to be the stacks top's ("as in the stacks top") with no figure. On the 498 um die the first row top's port registers arrive at 527.4 ps at SS against 491.7 ps in the stacks top, ``axi_clk`` started 375.4 ps ahead of the core registers and took 15 delay cells against 8, the earliest port register at FF lies 27.0 ps ahead of the mean (13.5 ps in the stacks top) against sign-off's 33.3 ps, and ``cm_rsp_data`` into ``u_skid`` keeps 1.0 ps of hold at FF after the ECO rounds, under their 4 ps target, where sign-off has read hold up to 3 ps worse than the flow.
+     - moderate
+     - Placement and clock gives the measured table against the stacks top, and the targets: port registers within 30 ps of their mean arrival at SS and FF, and 4 ps of hold after routing. The commit hop is backed by the same layout (231 um to tile 7, every hop with over 12.6 ps at 625 ps). The flow change that this row asked for, balancing ``axi_clk`` at FF as well as SS in the row top's clock stage, was not made: the clock stage still balances at SS on placement estimates, and the routed balance of the two domains is listed as open in the integration notes (Row outline, Open items) with its figures at SS and FF.
+     - The row top's clock stage report (port registers at SS and FF); sign-off's port register skew and hold in ``func`` and ``shift``; flat timing on the row outline.
+   * - 7
+     - The tile pins text counted 1,039 M3 places clear of the via stacks, but a strap pair every 75 tracks blocks the same two or three of every 25 places, so 993 or 1,038 are clear by phase. The pin placement starts each port group on its own track and does not skip them, so 70 of the 665 north pins in the first row tile stand on blocked M3 tracks and leave them within the 1.08 um margin, which the text had ruled out for M5.
+     - minor
+     - Figures corrected in the specification (Tile pins), with the 70 pins and the clean route of the first row tile. No flow change while the router leaves no violation.
+     - The router's violation count on every row tile build; the floorplan check's pin layers and sides.
+   * - 8
+     - The tile outline put release 1.5's tile at 64.7% and the row tile at 64.9%, which is the cells alone. The band of 62 to 66% is measured with the taps, where release 1.5's tile stands at 65.2% and the first row tile at 65.1%, 0.9 points under the ceiling rather than 1.1.
+     - minor
+     - Figures corrected in the specification (Tile outline), on the band's own measure and from the first row tile.
+     - The layout check's utilization on the row tile.
+   * - 9
+     - The scan text gave the row tile 372 to 374 flops a chain with the spares and the row top about 372 or 373, but the spares stage adds each spare flop to the nearest short chain. The first layouts have 371 to 374 in the tile and 368 to 374 at the top, balanced within 1.6%.
+     - minor
+     - Figures corrected in the specification (Scan), with the rule by which the spares join the chains.
+     - The floorplan check's chain lengths over the cluster; the scan shift simulation on the row outline.
+
 Changes after the freeze
 ------------------------
 

@@ -216,3 +216,189 @@ Open points
 
 * The flow's constraints time ``scan_en`` in one functional cycle, with 450 ps outside the tile, while it fans out to about 12,000 scan enable pins whose setup alone is 78 ps at SS. Those paths miss by about 125 ps after routing, and repair spends cell area on them. In shift, the only mode in which ``scan_en`` changes, the cycle is 5 ns.
 * At ``scan_in`` the functional budgets (450 ps outside, -25 ps for hold) leave a window that buffers can barely meet at both corners: about 64 ps of delay are needed at FF, and the buffers that give it take about 150 ps at SS, where about 140 ps are left. In one routed tile these paths missed hold by up to 11 ps at FF, in another they met it by 1 ps.
+
+Row tile
+--------
+
+Release 1.6's row outline (specification, Row outline) takes its own layout of the tile, with the same netlist and the same flow constraints at 625 ps.
+Its rows run along the long edge, with the PE and scan pins on the north edge and the link pins on the south edge.
+The layout scripts are in ``flow/cfg_tile_rows``, which starts from the settings and stages of ``flow/cfg_tile``, and ``make OUTLINE=rows final-cfg_tile abstract-cfg_tile`` builds the tile and its views in ``build/rows``.
+The figures below are from run tile-r1 (commit ``588472f``) unless they name another source.
+
+.. image:: images/tile_layout_rows.png
+   :width: 360
+   :alt: Routed row cfg_tile
+
+The picture shows the routed row tile of run tile-r1, PE ports at the top, and ``make OUTLINE=rows doc-images`` draws it again from the build.
+
+Size
+~~~~
+
+The row tile keeps the stacks tile's area and utilization target and turns the outline, so it is 1.5 times as wide as it is high.
+Its height is 141 steps of the 0.576 um macro grid, so a tile mirrored about its x axis stays on the top's grid.
+The floorplan stage derives the height from the netlist in the same way as for the stacks tile, with the same growth and tap share, and stops if the derived height passes the chosen one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Synthesized cells
+     - 22,375 cells, 11,891 flops, 4,602.6 um2
+     - netlist, as for the stacks tile
+   * - Scan flops
+     - +866.9 um2
+     - ``SDFHx1`` against ``DFFHQNx1``
+   * - Growth from repair, hold and clock tree
+     - 9.9%
+     - the stacks tile's (Size)
+   * - Taps
+     - 0.4% of the core
+     - the stacks tile's
+   * - Final utilization
+     - 64%
+     - specification
+   * - Core needed
+     - 9,451.2 um2
+     - derived
+   * - Height
+     - 81.216 um, 141 grid steps
+     - derived, with 1.08 um of core margin on every side and the width 1.5 times the height, rounded up to the grid
+   * - Die
+     - 121.824 x 81.216 um, 9,894.1 um2
+     - chosen
+   * - Core
+     - 119.664 x 78.84 um (292 rows), 9,434.3 um2
+     - the die less the margin, in whole rows
+
+The floorplan log of run tile-r1 prints ``core 9451.2 um2, derived height 81.216 um, frozen die 121.824 x 81.216 um``, so the derived height equals the chosen one.
+The derivation counts the core as the die less the margin (119.664 x 79.056 um, 9,460.2 um2), only 0.1% over what the netlist needs, so a netlist that grows by more than that asks for the next grid step and the floorplan stage stops.
+Whole rows give 78.84 um, and the built core is 0.2% smaller than the derivation's.
+The routed tile came out at 65.13%, inside the band of 62 to 66%.
+
+Pins
+~~~~
+
+Every signal pin is on M3, 0.018 x 0.24 um, on the M3 tracks (pitch 0.036 um), one pin every third track (0.108 um).
+The pins of one group are contiguous and in the order below, west to east. The positions are the pin centres in the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Order
+     - Pins
+     - x (um)
+   * - north
+     - scan
+     - ``scan_en``, then ``scan_in[c]``, ``scan_out[c]`` for c = 0 to 31
+     - 65
+     - 2.025 to 8.937
+   * - north
+     - port p, p = 0 to 7
+     - ``pe_write_valid[p]``, ``pe_write_ready[p]``, ``pe_write_slot[8p+7:8p]``, ``pe_write_data[64p+63:64p]``, ``pe_commit[p]``
+     - 75 each
+     - 12.789 to 20.781 for port 0, 108.909 to 116.901 for port 7
+   * - south
+     - link and control
+     - ``link_data[63:0]``, ``link_valid``, ``link_kind[1:0]``, ``link_credit``, ``rst_n``, ``clk``, ``commit``, ``abort``, ``done``, ``done_error``, ``link_data[127:64]``
+     - 138
+     - 53.469 to 68.265
+
+The eight port groups share the north edge east of the scan pins in equal slots, 13.716 to 13.752 um apart on the tracks, each group centred in its slot.
+On the south edge ``clk`` sits at 60.921 um, mid-width, and the group is centred on it.
+The supply pins stay on M6, as in the stacks tile.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the stacks tile's, laid over the turned outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018 um
+     - 0.54 um per net
+   * - M5
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12 um
+     - 2.7 um
+   * - M6
+     - horizontal straps to the die edge, VDD and VSS 0.096 um apart, the block's power pins
+     - 0.288 um
+     - 5.4 um
+
+Placement
+~~~~~~~~~
+
+The port blocks are found as in the stacks tile and held for the first placement to boxes below their own pins, one slot wide (13.7 um) and as deep as their cells need at a density of 0.70 (about 43 um, 1,622 to 1,630 cells each).
+Lanes, dispatch and ingress are left free.
+After the first placement the chains are stitched and the boxes released, and the placer's target density is 0.68, as in the stacks tile.
+
+Spare cells
+~~~~~~~~~~~
+
+The 32 spare groups stand in eight columns and four rows, the stacks tile's grid turned, about one column for each PE port slot.
+The groups take 608 cells and 72.8 um2, 1.19% of the tile's cells, and the farthest logic cell lies 17.25 um from a group's centre against the 25 um allowed (``make OUTLINE=rows check-floorplan-cfg_tile``).
+
+Scan
+~~~~
+
+The 11,891 flops are stitched after the first placement into 32 chains of 371 or 372 flops, fanning out from the scan pins at the west end of the north edge.
+The spares stage adds its 64 flops, and the chains then hold 371 to 374 flops.
+
+Results
+~~~~~~~
+
+The flow closes the tile at 625 ps, and sign-off's ``cfg_tile_rows`` judges it at 1.5 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup, flow at 625 ps
+     - +20.0 ps
+     - run tile-r1, final stage
+   * - Hold, flow
+     - +8.7 ps
+     - run tile-r1, final stage
+   * - Cells, area, utilization
+     - 28,338 cells, 6,110.1 um2, 65.13%
+     - run tile-r1, final stage
+   * - Routing violations
+     - 0
+     - run tile-r1, and sign-off's routing check
+   * - Setup at 1.5 GHz
+     - +57.3 ps at SS, ``pe_write_ready[7]`` into port 7's write data
+     - ``cfg_tile_rows`` sign-off, tile-r1
+   * - Hold
+     - +8.1 ps at FF in ``func`` and ``shift``, on a scan path between flops of port 3's leaves
+     - ``cfg_tile_rows`` sign-off, tile-r1
+   * - Port register skew
+     - 8.6 ps at SS against 33.3 ps
+     - ``cfg_tile_rows`` sign-off, tile-r1
+   * - Power at TT in the peak window
+     - 23.53 mW
+     - ``cfg_tile_rows`` sign-off, tile-r1
+   * - Own drop at peak power
+     - 0.273% on VDD, 0.266% on VSS, against 0.5%
+     - ``cfg_tile_rows`` sign-off, tile-r1
+   * - SLVT cells
+     - 2 of 28,338
+     - ``make OUTLINE=rows check-layout-cfg_tile``
+   * - Worst clock slew
+     - 45.5 ps at SS, against 60 ps
+     - ``make OUTLINE=rows check-layout-cfg_tile``
+
+Sign-off gave SIGNOFF PASS with 28 checks passed and none open, with a reload of 194 cycles and a commit latency of 6 cycles.
+The floorplan check passes all 19 items on the routed tile.

@@ -202,3 +202,328 @@ Checks
 ``make check-floorplan-cfg_top`` holds the placed top to these rules: channel widths and keep-outs, pin sides and PE order, tile orientation and order, scan flops and chain lengths, and the signal and supply layers.
 ``make check-floorplan-cfg_tile`` does the same for the tile, and ``make check-floorplan-cases`` shows the check failing on a top whose tile 5 is not mirrored, on a tile far below its utilization, and on chains of unequal length.
 The chain balance at the top counts the tiles' chains from the tile's DEF, so it is judged over the whole cluster.
+
+Row top
+-------
+
+Release 1.6's row outline (specification, Row outline) places the eight row tiles in two rows of four on either side of a horizontal spine.
+Tiles 0 to 3 form the south row and tiles 4 to 7 the north row, both numbered from west to east.
+The layout scripts are in ``flow/cfg_top_rows``, which starts from the settings and stages of ``flow/cfg_top``, and ``make OUTLINE=rows final-cfg_top`` builds the top in ``build/rows`` from the row tile's abstract (Tile floorplan, Row tile).
+The figures below are from run top-r6 (commit ``43e70bf``) with the tile of run tile-r1, unless they name another source.
+
+.. image:: images/layout_rows.png
+   :width: 620
+   :alt: Routed row cfg_top
+
+The picture shows the routed row top of run top-r6, with the west band's logic at the left end of the spine, and ``make OUTLINE=rows readme-image`` draws it again from the build.
+
+Die size
+~~~~~~~~
+
+The die is built as in the stacks outline, turned, with the spine's height set by its horizontal tracks (specification, Row outline, Die and spine).
+Every tile corner falls on the 0.576 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Reason
+   * - Tile, w x h
+     - 121.824 x 81.216 um
+     - the row tile's abstract
+   * - Edge strip, e
+     - 2.304 um
+     - rows for the port buffers, between each row of tiles and the north or south die edge
+   * - End margin, b
+     - 2.304 um
+     - west and east die edges
+   * - Row channel, c
+     - 5.0 um, 5.184 um after rounding
+     - between each row of tiles and the spine
+   * - Tile pitch, p
+     - w + 2.0 um, rounded up to the grid (123.840 um)
+     - leaves a 2.016 um channel between the tiles of a row
+   * - Spine, s
+     - 76.0 um, 76.032 um after rounding
+     - the horizontal track count
+
+The width is 2 b + 3 p + w and the height 2 (e + h + c) + s, each rounded up to the grid.
+The floorplan log prints ``die 498.240 x 253.440 um, spine 76.032 um, tile pitch 123.840 um``, 126,274 um2 against the goal of 135,300 um2.
+The spine runs from y = 88.704 to 164.736 um. Its rows start on the 0.27 um row grid, at 88.830 um and up to 164.700 um, so the channel check measures 5.310 um from the south row and 5.220 um to the north row, against 5.184 um nominal and the 10 um limit.
+The core starts one row (0.27 um) above the south die edge and ends at y = 253.260 um.
+It starts 2.268 um in from the west edge, which leaves the west pins room to escape past the grid's straps, and ends four sites (0.216 um) short of the east edge, at x = 497.988 um, so it is 495.720 x 252.990 um (125,412 um2).
+
+South-row tiles are placed MX and north-row tiles R0, so each tile's outer edge, with its PE pins, faces the die edge.
+MX keeps every pin's x, so PE order runs from west to east in both rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Orientation
+     - Lower-left corners (um)
+   * - 0 to 3, south row
+     - MX
+     - x = 2.304, 126.144, 249.984 and 373.824, y = 2.304
+   * - 4 to 7, north row
+     - R0
+     - the same x, y = 169.920
+
+Channel rows
+~~~~~~~~~~~~
+
+The floorplan keeps the 295 rows of the spine and the strips whole.
+The 642 rows beside the tiles and in the channels are cut back to a strip of 43 sites (2.322 um) between the east tiles and the core's east edge (x 495.666 to 497.988 um).
+Each of these short rows holds its two end taps and fill, and no logic.
+The channels therefore have no rows, and their placement blockages span the tiles' width alone (x 2.304 to 495.648 um).
+
+Every row height must keep a tapped row, because sign-off's placement check indexes the rows as one column and measures each row's distance to a tap.
+In run top-r2 the rows beside the tiles were removed, and the check stopped on a range error with no verdict.
+Run top-r3 put untapped pieces of them back in the channels, which early sign-off's placement check failed (13.6% of the rows over 30 um from a tap), and run top-r5 cut them back to the five sites (0.27 um) that its core left east of the tiles, where the grid left slivers of strap that failed the layout check and vias that it could not place.
+From run top-r6 the core reaches to four sites from the east die edge, which makes the strip wide enough for the regular grid (Power grid below).
+
+On top-r6 sign-off's placement check passes with every cell within 12.42 um of a tap, early sign-off's placement check passes (2 of 2, no row over 30 um from a tap), and the floorplan check finds no cell in any channel.
+
+Pins
+~~~~
+
+The 5,312 PE and scan ports sit on the north and south die edges level with their tile pins, on M3, 0.018 x 0.038 um, one every third M3 track.
+The floorplan check measures them at most 0.000 um in x from their tile pin.
+The other 705 ports are placed at the west end by the pin placer, within the spine's height and two tracks from pin to pin, 402 on M4 and 303 on M6, from y = 88.716 to 164.652 um.
+Integration, Row outline, gives the positions.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the stacks top's (Power grid and bumps, Grid), except that the M5 and M7 straps run the core's whole height from its west end and feed the strips' rails, so the strips need no pair of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+     - spine, edge strips and the strip east of the tiles
+   * - M5
+     - vertical straps, the first 1.0 um inside the core's west end
+     - 0.12
+     - 2.16
+     - spine with its channels, the edge strips and the strip east of the tiles
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+     - everywhere outside the tiles
+   * - M7
+     - vertical straps, joining the tiles' M6 pins
+     - 0.544
+     - 10.8
+     - over the tiles and the spine, the core's whole height
+   * - M8
+     - horizontal straps, power only
+     - 1.6
+     - 5.4
+     - whole die, to the edges
+   * - M9
+     - vertical straps, power only
+     - 1.6
+     - 5.4
+     - whole die, to the edges
+
+The cut pitches of M6 to M7 (0.08 um) and M8 to M9 (0.114 um) are the stacks top's.
+The M6 straps are offset 2 um from the die's south edge, not from the core, so they are centred at y = 2.0 + 2.7 k um, and each keeps at least 0.16 um from the tiles' horizontal edges.
+In run top-r4 the offset was taken from the core, which now starts 0.27 um higher. Its first M6 strap then ran along the south tiles' edge at y = 2.304 um and left two spacing violations of VSS on M5 and M6 at the south-east corner of ``u_tile0``.
+
+The 2.322 um strip east of the tiles, where the short rows stand, takes the rails, M5 and M7 straps of both nets and short M6 straps between them, all at their planned widths.
+On top-r6 ``make OUTLINE=rows check-layout-cfg_top`` finds every layer from M1 to M9 at its planned width and pitch, the grid log reports no via that could not be inserted, and sign-off's grid check passes.
+
+Bump map
+~~~~~~~~
+
+The bump rule is the stacks outline's (Power grid and bumps, Bump map), with its own map from the row top's floorplan.
+The die takes 10 columns and 5 rows, 50 bumps, 25 VDD and 25 VSS, the first at (25, 25) um.
+The outer bump centres lie 25.0 um from the west and south edges, 23.24 um from the east edge and 28.44 um from the north edge, and the spine lies under the third row (y = 125 um).
+``make OUTLINE=rows check-bumps`` passes 481 checks on it, and ``make OUTLINE=rows doc-images`` draws it:
+
+.. image:: images/bump_map_rows.png
+   :width: 500
+   :alt: Bump map of the row cfg_top
+
+Placement by data flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register groups are held to bands across the spine for the first placement, as in the stacks top, with each band a stretch along the spine.
+The place log gives the bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Modules
+     - Cells
+     - Stretch (um from the west edge)
+   * - west
+     - ``u_reader``, ``u_skid``, ``u_crc``, ``u_parser``, ``u_registers``, ``u_load_timer``, ``u_core_events``, ``u_transmitter0`` to ``7``
+     - 14,958
+     - 2.3 to 103.6
+   * - column 1
+     - ``u_station1``, ``u_station5``
+     - 532
+     - 185.7 to 190.5
+   * - tiles 3 and 7, first stations
+     - ``u_station3_south``, ``u_station7_south``
+     - 532
+     - 216.6 to 221.4
+   * - commit
+     - ``u_commit``
+     - 48
+     - 248.0 to 252.0
+   * - column 2
+     - ``u_station2``, ``u_station6``
+     - 532
+     - 309.5 to 314.3
+   * - column 3
+     - ``u_station3_north``, ``u_station7_north``
+     - 532
+     - 433.4 to 438.2
+
+Each band is as long as its cells need at 35% density and at least 4 um, and the bands are released before the repairs.
+
+Clock tree
+~~~~~~~~~~
+
+The clocks enter at the west end, and the tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views, as in the stacks top.
+The clock and route logs of run top-r6 give these figures.
+
+* The ``clk`` tree has 134 leaf buffers, paths 10 to 16 cells deep and 9,288 um of wire. ``axi_clk`` has 13 leaf buffers and ``scan_clk`` 2.
+* Before balancing, ``axi_clk`` reached its registers 280.9 ps ahead of ``clk``. 12 delay cells at the ``axi_clk`` port left 2.7 ps on placement estimates, against 8 cells for 192.6 ps in the stacks top.
+* Seven tiles have one delay cell ahead of their ``clk`` pin. The clock stage placed those of ``u_tile0``, ``u_tile1``, ``u_tile5`` and ``u_tile6``, and the second balancing pass on the global routes added those of ``u_tile2``, ``u_tile3`` and ``u_tile7``. A cell at ``u_tile4`` overshot in both passes and was taken out.
+  After the second pass the tiles' registers lie between 11.1 ps behind and 10.4 ps ahead of the core registers, with a view insertion of 195.8 ps, so ``u_tile4`` (10.4 ps ahead) stays outside the balancing's tolerance of 8 ps.
+* 6 of the transmitters' 44 leaf nets carry a ``BUFx12f`` delay cell.
+* The 132 spare flops join the nearest leaf of their clock, at most 58.1 um from its register.
+
+The routed top's arrivals are tabled in Integration, Row outline, Clocks.
+
+Spare cells
+~~~~~~~~~~~
+
+The spine's groups stand in three lines along it, at one sixth, one half and five sixths of its height, at most 24 um apart along each line. Each strip takes 11 small groups.
+In run top-r1 the stacks top's 16 um pitch through the west band gave 94 groups, 3.18% of the top's cells against 3%, so from run top-r2 the lines keep 24 um from end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups
+     - 88, with 66 in the spine (22 on each line) and 11 in each strip
+   * - Cells
+     - 1,408 cells, 161.7 um2, 2.86% of the top's 5,659.6 um2 of cells
+   * - Spare flops
+     - 132. In the eight groups by the register block the second flop takes the register clock
+   * - Farthest logic cell
+     - 24.33 um from a group's centre, against 25 um
+   * - Revision ties
+     - 8 bits reading 0x02, each open tie beside its used one
+
+The figures are from the spares log and ``make OUTLINE=rows check-floorplan-cfg_top``.
+
+Scan
+~~~~
+
+The top's 5,079 flops, all but the four synchronizer stages, are stitched after the first placement into 14 chains of 362 or 363 flops, each running east along the spine over its stretch and back.
+The spares stage adds the 132 spare flops to chains still short of the balanced length.
+In run top-r6 chain 256 received none and holds 362 flops, and chains 257 to 269 hold 373.
+Over the cluster the 270 chains hold 362 to 374 flops, within the 5% allowed, and ``make OUTLINE=rows scan-shift-cfg_top`` shifts all of them.
+
+Global route
+~~~~~~~~~~~~
+
+The spine's height was set by a track count, so each row top was judged at global route (Laying out the row outline, Global route of the spine).
+In run top-r6 the router's first routes overflowed by 492 tracks on 465 gcell edges, 24 tracks on 18 edges were left after the first pass, and seven rounds of rerouting left none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage, run top-r2
+     - Usage, run top-r6
+   * - M4
+     - 20.69%
+     - 20.74%
+   * - M6
+     - 19.98%
+     - 19.63%
+   * - All layers
+     - 9.47%
+     - 9.42%
+
+The tightest area in top-r6 is at (65.0, 104.9) to (67.3, 107.2) um, in the west band, at 83% of what detailed routing can fill, and no part of the die is over 100%.
+The long wires along the spine take about a fifth of M4 and M6, as in top-r2, and the tightest area lies in the west band. We therefore judge the 76 um spine sufficient, and detailed routing ended without a violation.
+Where top-r6's first routes overflowed was not located, because the route log gives only the totals of each round.
+
+Results
+~~~~~~~
+
+The flow closes the row top at the 1.5 GHz periods with its own flow constraints (``constraints/cfg_top_rows_flow.sdc``).
+Sign-off's figures are from ``signoff run cfg_top_rows --only placement,slack,electrical,rebuilt,grid,routing`` on top-r6's layout, and all six of these checks pass. The rest of the configuration waits for the release's ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup, flow
+     - +20.0 ps
+     - run top-r6, final stage
+   * - Hold, flow
+     - +8.4 ps
+     - run top-r6, final stage
+   * - Cells, utilization
+     - 44,574 cells, 67.74% of the core (125,412 um2) with the tiles
+     - run top-r6, final stage
+   * - Setup, sign-off
+     - +26.9 ps at SS, ``cm_rsp_data[76]`` into the skid buffer's second entry
+     - sign-off of top-r6
+   * - Hold, sign-off
+     - +7.3 ps in ``shift`` at FF and +10.3 ps in ``func`` at FF, both from ``cm_rsp_data[94]`` into the skid buffer's second entry
+     - sign-off of top-r6
+   * - Placement, routing, grid, electrical
+     - pass, no routing violation, open or short, every cell within 12.42 um of a tap
+     - sign-off of top-r6
+   * - Early sign-off, placement
+     - 2 of 2 pass
+     - early sign-off of ``43e70bf``
+   * - Flat timing
+     - all six cases pass (three modes at SS and FF), +22.5 ps setup in ``func`` at SS, +8.7 ps hold at FF in all three modes
+     - ``make OUTLINE=rows flat-timing`` on top-r6 and tile-r1
+   * - SLVT cells
+     - 548 of 44,566 (1.23%), 0.21% over the cluster
+     - ``make OUTLINE=rows check-layout-cfg_top``
+   * - Worst clock slew
+     - 53.5 ps at SS, at a spare flop, against 60 ps
+     - ``make OUTLINE=rows check-layout-cfg_top``
+   * - Grid, channels
+     - pass, every layer from M1 to M9 at its planned width and pitch, channels 5.310, 5.220 and 2.016 um
+     - ``make OUTLINE=rows check-layout-cfg_top``
+   * - Floorplan check
+     - 35 of 35 items pass
+     - ``make OUTLINE=rows check-floorplan-cfg_top``
+
+In run top-r3 the core's first row started on the south die edge, so its VSS rails on M1 and M2 lay on the edge.
+They and the via stacks and M5 strap ends that join them reached up to 0.023 um past it, and the router warned 762 times that VSS had wires outside the die.
+From run top-r4 the core starts one row above the edge.
+We read top-r6's final DEF and found none of its 306,533 special wire and via shapes outside the die.
+The lowest rails (VSS on M1 and M2) reach down to y = 0.261 um and the lowest via to 0.247 um.
+At the east end the rails stop at the core's edge, 0.252 um inside the die, and the easternmost via at 0.072 um inside it.
+Only the M8 and M9 straps, which run to the die edges by design, end on them.
+The route log of top-r6 carries no such warning.
+Sign-off's DRC and LVS of the row top have not yet run.

@@ -7,6 +7,16 @@ Signal behaviour is specified in the interface note and is not repeated here.
 
 The clock figures in this note are from release 1.5's layouts (top-a4 with tile-a3), measured on the routed top as described under Clocks, and the other layout figures are from run top-37 with the tile of run tile-16, the layouts of release 1.3 at commit ``71d1e83``, unless they name another run.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds a second outline of the block, the row outline, for clusters that need a wide and flat configuration block (specification, Row outline).
+Its eight tiles stand in two rows of four beside a horizontal spine, and it is offered at 1.5 GHz only.
+
+* The stacks outline does not change. Its layouts are release 1.5's, and the final DEFs of both levels built from release 1.6's checkout have release 1.5's sums (``runs/release_1.5_final_def.sha256``), so its views and this note's other sections hold for it as they stand.
+* The function, RTL, registers, ``ID`` (``32'h4346_4702``), ports, port budgets, clocks, modes and resets of the row outline are those of release 1.5's 1.5 GHz grade, so a part of either outline looks the same to software and at its ports.
+* The row outline has its own hard blocks, its own pin sides and layers, its own bump map, views and spare lists, and its tile is a layout of its own, so the views of one outline cannot be used with the other's (Row outline below).
+
 Changes in release 1.5
 ----------------------
 
@@ -50,6 +60,251 @@ Release 1.2 changes the top's parser so that every image that commits gets ``pe_
 * The reload of 4,096 references still takes 194 cycles from the first beat to the last write.
 * The scan bus has 270 chains, two more than release 1.1: ``scan_in[268]``, ``scan_in[269]``, ``scan_out[268]`` and ``scan_out[269]`` are new pins at the south end of the spine, and the top's 14 chains hold 362 or 363 flops (Test).
 * The clock, reset and test pins moved from the east end of the south pins to the west end (Pins), and the spine's clock arrivals, the top's power and its drop moved a little. The tables below give release 1.2's figures.
+
+Row outline
+-----------
+
+The row outline's ``cfg_top`` holds eight row tiles in two rows of four, with its own logic in a spine between them.
+It meets the configuration memory and the AXI4-Lite master at the west end of its spine and the 64 PEs along its north and south edges.
+The figures in this section are from the row outline's layouts, run top-r6 (commit ``43e70bf``) with the tile of run tile-r1, unless they name another source.
+Both floorplans are described in the floorplan notes (Top floorplan, Row top, and Tile floorplan, Row tile).
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``cfg_top`` die
+     - 498.240 x 253.440 um (126,274 um2), origin at the lower-left corner
+   * - ``cfg_tile`` die
+     - 121.824 x 81.216 um (9,894 um2)
+   * - Tiles 0 to 3, south row
+     - MX, lower-left corners at y = 2.304 um and x = 2.304, 126.144, 249.984 and 373.824 um
+   * - Tiles 4 to 7, north row
+     - R0, at y = 169.920 um and the same x
+   * - Spine
+     - 76.032 um high and full width, from y = 88.704 to 164.736 um
+   * - Signal routing
+     - M1 to M7 at the top, M1 to M6 in the tiles
+   * - Supply
+     - M8 and M9 at the top, power only, over the whole die
+
+Each tile's outer edge, with its PE and scan pins, faces the die edge.
+MX mirrors the south-row tiles about their horizontal axis, which keeps every pin's x, so PE order runs from west to east in both rows.
+
+Pins
+~~~~
+
+Every signal pin lies on a die edge.
+A port that serves one tile pin alone sits on the die edge level with that pin and on its layer, and every other port is at the west end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``pe_*`` of ports 0 to 31 (tiles 0 to 3)
+     - south
+     - M3
+     - x = 15.093 to 490.725, level with each tile's PE pins
+   * - ``pe_*`` of ports 32 to 63 (tiles 4 to 7)
+     - north
+     - M3
+     - as on the south edge
+   * - ``scan_in``, ``scan_out`` bits 0 to 127
+     - south
+     - M3
+     - west end of each tile, x = 4.437 to 11.241 for tile 0 and 123.840 um further east for each tile after it
+   * - ``scan_in``, ``scan_out`` bits 128 to 255
+     - north
+     - M3
+     - as on the south edge
+   * - ``cm_*``, ``s_axi_*``, ``clk``, ``axi_clk``, ``scan_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 269
+     - west
+     - M4 (402 pins) and M6 (303)
+     - 705 pins from y = 88.716 to 164.652
+
+Each PE port ``i`` (PE ``p`` of tile ``t``, ``i = 8t + p``) is a group of 75 contiguous pins level with the tile's own, in this order from west to east: ``pe_write_valid[i]``, ``pe_write_ready[i]``, ``pe_write_slot[8i]`` to ``[8i+7]``, ``pe_write_data[64i]`` to ``[64i+63]`` and ``pe_commit[i]``.
+The groups of one tile follow each other about 13.7 um apart, PE 0 westmost.
+Within a group the edge pins stand one every 0.108 um (every third M3 track), and each is 0.018 x 0.038 um.
+The west pins are 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. The clock, reset and test pins lie among them at these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - y (um)
+     - Layer
+   * - ``rst_n``
+     - 97.740
+     - M4
+   * - ``axi_clk``
+     - 98.064
+     - M6
+   * - ``clk``
+     - 98.124
+     - M4
+   * - ``scan_clk``
+     - 98.192
+     - M6
+   * - ``axi_rst_n``
+     - 98.448
+     - M6
+   * - ``test_mode``
+     - 98.508
+     - M4
+   * - ``scan_en``
+     - 126.924
+     - M4
+
+Supply and bumps
+~~~~~~~~~~~~~~~~
+
+The supply and the bump rule are those of the stacks outline (Supply and bumps).
+The row die takes an area array of 50 bumps, 25 VDD and 25 VSS, in ten columns and five rows on the 50 um pitch, the first centred at (25, 25) um, with VDD where row plus column is even.
+The outer bump centres lie 25.0 um from the west and south edges, 23.24 um from the east edge and 28.44 um from the north edge.
+The committed map is ``doc/bump_map_rows.csv``, written by ``make OUTLINE=rows doc-images`` from the row top's floorplan and equal to the map that its grid was built on.
+The supply pins are the pieces of each net's M9 straps under its own bumps' pads, as in the stacks outline.
+
+The row tile draws 23.53 mW at TT in the peak window at 1.5 GHz (``cfg_tile_rows`` sign-off of tile-r1).
+``make OUTLINE=rows ir-report`` at ``43e70bf`` on top-r6 gave at most 1.300% of static drop (``u_tile4``, VSS) at 1.25 times peak power against 3% per rail (Power grid and bumps, Per-instance report).
+
+Clocks
+~~~~~~
+
+The clocks, their periods and their relation are those of the stacks outline's 1.5 GHz grade (Clocks), and so is the rule that every port budget counts from the mean clock arrival at the block's own registers.
+The table gives the row top's insertion delays in the same form, from ``make OUTLINE=rows clock-insertion`` at ``43e70bf`` on top-r6's ``final.def`` and ``final.spef`` with tile-r1's LEF and timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, mode
+     - Corner
+     - Top registers, earliest / mean / latest (ps)
+     - Tile ``clk`` pins (ps)
+     - Tile registers (ps)
+   * - ``clk``, func
+     - SS
+     - 484.9 / 501.9 / 528.1
+     - 293.3 to 329.2
+     - 476.3 to 547.4
+   * - ``clk``, func
+     - TT
+     - 368.6 / 382.2 / 402.4
+     - 223.9 to 250.0
+     - 360.8 to 412.5
+   * - ``clk``, func
+     - FF
+     - 302.9 / 314.6 / 331.6
+     - 184.6 to 204.5
+     - 294.1 to 336.4
+   * - ``axi_clk``, func
+     - SS
+     - 512.6 / 522.3 / 534.4
+     -
+     -
+   * - ``axi_clk``, func
+     - TT
+     - 383.3 / 390.9 / 399.6
+     -
+     -
+   * - ``axi_clk``, func
+     - FF
+     - 307.1 / 313.6 / 320.1
+     -
+     -
+   * - ``scan_clk``, shift
+     - SS
+     - 523.3 / 542.8 / 578.5
+     - 331.7 to 369.1
+     - 514.7 to 587.3
+   * - ``scan_clk``, shift
+     - TT
+     - 397.7 / 413.1 / 438.4
+     - 253.1 to 280.4
+     - 389.9 to 442.9
+   * - ``scan_clk``, shift
+     - FF
+     - 327.2 / 340.2 / 359.3
+     - 208.9 to 229.8
+     - 318.4 to 361.7
+
+The row top has 4,867 registers on ``clk`` and 348 on ``axi_clk``, spare flops included, and all 5,215 are on ``scan_clk`` in shift.
+Every tile but ``u_tile4`` has one delay cell ahead of its ``clk`` pin (Top floorplan, Row top, Clock tree).
+The tile's views give 183.0 to 218.3 ps from the pin to its registers at SS, 136.8 to 162.6 ps at TT and 109.5 to 131.9 ps at FF at these slews.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Load, SS to FF
+   * - ``clk``
+     - 2.09 to 3.13 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.41 fF of wire)
+   * - ``axi_clk``
+     - 0.84 to 1.06 fF (``BUFx2_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.46 fF)
+   * - ``scan_clk``
+     - 2.16 to 3.20 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.48 fF)
+
+The ``axi_clk`` registers come 20.4 ps after the ``clk`` registers at SS and 1.0 ps ahead at FF, where the stacks top's come 3.4 ps after and 8.5 ps ahead.
+The clock stage balances the two trees at SS on placement estimates (2.7 ps left in run top-r6), and the routed tree moved the register domain later.
+
+Views
+~~~~~
+
+``make OUTLINE=rows views`` writes the views of each level into ``build/rows/views/LEVEL/``, with the same file names as the stacks outline's views (Views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+   * - Layout
+     - ``LEVEL.gds``
+     - all
+   * - Abstract
+     - ``LEVEL.lef``
+     - all
+   * - Netlist
+     - ``LEVEL.v``
+     - all
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS, TT, FF
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - SS, TT, FF
+   * - Constraints
+     - ``cfg_tile_func.sdc``, ``cfg_tile_shift.sdc``
+     - ``func`` at 1.5 GHz, ``shift``
+   * - Constraints
+     - ``cfg_top_func.sdc``, ``cfg_top_shift.sdc``, ``cfg_top_capture.sdc``
+     - ``func`` at 1.5 GHz, ``shift``, capture
+
+There are no 1.6 GHz constraints for the row outline.
+``doc/spares_cfg_tile_rows.csv`` and ``doc/spares_cfg_top_rows.csv`` list every spare cell of the row layouts by instance, cell, group and place, and ``make OUTLINE=rows views`` writes them again from the routed layouts.
+The tile has 32 spare groups and the top 88, 66 along the spine and 11 in each edge strip.
+
+Test
+~~~~
+
+The scan bus is the stacks outline's, 270 chains (Test).
+The tiles' chains hold 371 to 374 flops. The top's 14 chains hold 373 flops, except chain 256, which holds 362.
+``make OUTLINE=rows scan-shift-cfg_top`` flushes every chain of the row netlists.
+
+Open items
+~~~~~~~~~~
+
+* The release's ``make signoff`` of ``cfg_tile_rows`` and ``cfg_top_rows`` has not yet finished. The row top's power, its own drop, DRC, LVS, clock checks, gate-level runs and equivalence come with it, and so do the row cluster's figures.
+* Margins are thin. Sign-off of top-r6 (placement, slack, electrical, rebuilt, grid and routing alone) meets setup by 26.9 ps and hold by 7.3 ps (``shift`` at FF, ``cm_rsp_data`` into the skid buffer), flat timing meets hold by 8.7 ps at FF, and the row tile's sign-off meets setup by 57.3 ps and hold by 8.1 ps.
+* The register domain's mean arrival is 20.4 ps after the core domain's at SS, against 3.4 ps in the stacks top, and 1.0 ps ahead at FF (Clocks above).
+* ``u_tile4`` has no delay cell ahead of its ``clk`` pin, since one overshot, and on the global routes its registers come 10.4 ps ahead of the core registers at SS, outside the balancing's tolerance of 8 ps (Top floorplan, Row top, Clock tree).
+* The bump pitch and pad opening are the power note's assumptions, as for the stacks outline.
 
 Outline
 -------

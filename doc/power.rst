@@ -47,6 +47,12 @@ The plan put most of the 27 mW in the clock pins of 9,000 flops and in the 73 ou
      - 25.19
      - 236.9
      - the same run, ``cfg_tile_1600`` and ``cfg_top_1600``, with the workload at 625 ps
+   * - 1.6, row outline, tile-r1 (``588472f``), 1.5 GHz
+     - 23.53
+     -
+     - ``cfg_tile_rows`` sign-off of run tile-r1. The cluster's figure comes with the release's ``make signoff``
+
+Release 1.6's row tile is the stacks tile's netlist laid out again (Tile floorplan, Row tile). At 1.5 GHz it draws 23.53 mW, 0.07 mW less than release 1.5's stacks tile, whose 23.60 mW the plan's drop estimates for the row outline took.
 
 Release 1.5 is a new base closed at 625 ps, with 11 SLVT cells in each tile and 1,901 at the top (specification, Speed grades). At 1.5 GHz the tile draws 0.25 mW more than release 1.4's and the cluster 4.1 mW more. At 1.6 GHz the tile draws 25.19 mW against its goal of 28.8 mW, 6.7% over its figure at 1.5 GHz, which is the clock's ratio; the plan's estimate was 25.0 mW. SLVT leakage was not split out of either figure. Each tile's limit on its own drop and the per-instance report at 1.25 times peak power are judged at 1.6 GHz, the grade with the higher power (Per-instance report).
 
@@ -613,3 +619,134 @@ The committed excerpt of the report is ``runs/ir_instances.txt``.
 The worst drops lie along the die's east edge, most at its corners. The last bump column stands 50 um from that edge, and the first 25 um from the west edge.
 Sign-off's own ir check of the top, fed at the strap crossings under the bumps with each tile at its own run's power, read 0.95% on VDD and 1.02% on VSS at peak power in the release-1.3 run and on the changed top in release 1.4's, both in the east edge strip (beside ``u_tile6`` and ``u_tile7``), and at most 1.06% at 1.5 GHz and 1.13% at 1.6 GHz in release 1.5's, against the top's share of 1.9%.
 An earlier grid with M5 and M6 at a 10.8 um pitch dropped 2.7% at the plan's 27 mW a tile, nearly all of it in the rails on their way to the M5 straps, which set the M5 pitch at 2.16 um.
+
+Row outline
+~~~~~~~~~~~
+
+``make OUTLINE=rows ir-report`` runs the same analysis on the row top, at 1.25 times peak power at 1.5 GHz, the row outline's only grade.
+At commit ``43e70bf`` it read the routed top and bump map of run top-r6, with each tile at the 23.53 mW of the ``cfg_tile_rows`` sign-off of tile-r1 and its own drop from that sign-off, and the spine's cells at 32.7 mW from the workload's peak window (765 to 4,387 ns at 666.67 ps, 100% of 145,792 pins annotated).
+All 18 rows pass. The table sets each figure beside the plan's estimate (specification, Row outline, IR per instance), and the committed excerpt of the report is ``runs/ir_instances_rows.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Rail
+     - Estimate (%)
+     - Top, worst (%)
+     - Tile's own (%)
+     - Sum at 1.25 times peak (%)
+   * - ``u_tile0``
+     - VDD
+     - 1.15
+     - 0.662
+     - 0.341
+     - 1.002
+   * - ``u_tile0``
+     - VSS
+     - 1.18
+     - 0.838
+     - 0.332
+     - 1.170
+   * - ``u_tile1``
+     - VDD
+     - 1.12
+     - 0.643
+     - 0.341
+     - 0.984
+   * - ``u_tile1``
+     - VSS
+     - 0.91
+     - 0.635
+     - 0.332
+     - 0.967
+   * - ``u_tile2``
+     - VDD
+     - 1.07
+     - 0.666
+     - 0.341
+     - 1.007
+   * - ``u_tile2``
+     - VSS
+     - 0.90
+     - 0.578
+     - 0.332
+     - 0.910
+   * - ``u_tile3``
+     - VDD
+     - 1.35
+     - 0.873
+     - 0.341
+     - 1.213
+   * - ``u_tile3``
+     - VSS
+     - 0.90
+     - 0.612
+     - 0.332
+     - 0.945
+   * - ``u_tile4``
+     - VDD
+     - 1.20
+     - 0.689
+     - 0.341
+     - 1.029
+   * - ``u_tile4``
+     - VSS
+     - 1.23
+     - 0.968
+     - 0.332
+     - 1.300
+   * - ``u_tile5``
+     - VDD
+     - 1.17
+     - 0.645
+     - 0.341
+     - 0.985
+   * - ``u_tile5``
+     - VSS
+     - 0.96
+     - 0.734
+     - 0.332
+     - 1.066
+   * - ``u_tile6``
+     - VDD
+     - 1.12
+     - 0.686
+     - 0.341
+     - 1.027
+   * - ``u_tile6``
+     - VSS
+     - 0.95
+     - 0.699
+     - 0.332
+     - 1.031
+   * - ``u_tile7``
+     - VDD
+     - 1.40
+     - 0.879
+     - 0.341
+     - 1.219
+   * - ``u_tile7``
+     - VSS
+     - 0.95
+     - 0.699
+     - 0.332
+     - 1.031
+   * - ``spine``
+     - VDD
+     - below 1.85
+     - 1.146
+     - -
+     - 1.146
+   * - ``spine``
+     - VSS
+     - below 1.85
+     - 1.178
+     - -
+     - 1.178
+
+The worst is ``u_tile4`` on VSS at 1.300%, at the die's north-west corner, against an estimate of 1.23%.
+Tiles 3 and 7 in the east column reach 1.213% and 1.219% on VDD, under their estimates of 1.35% and 1.40%, and the stacks outline's worst was 2.273% at 1.6 GHz.
+The tile's own drop differs from what the plan took (0.341% and 0.332% against 0.426% and 0.306%). On VDD every tile comes out 0.06 to 0.19 points under its estimate, and on VSS every tile lies within 0.01 points under to 0.11 points over its estimate.
+In run top-r5 tiles 3 and 7 dropped up to 1.577% on VDD and 1.376% on VSS, at x = 493.0 um near the tiles' east edge. In top-r6 the straps of the wider strip east of the tiles feed that edge, and the two tiles' worst points lie at x = 487.7 um (VDD) and 418.9 um (VSS).
+The spine's cells drop at most 1.178% (VSS, at the west end of the north strip) and 1.146% on VDD (at the east end of the south strip), under the stacks top's 1.85% at 1.5 GHz.

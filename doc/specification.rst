@@ -644,3 +644,365 @@ Static drop is linear in current, so each drop grows by the factor 1.067 plus th
      - 1.02%
      - 1.09%
      - 1.9% (the top's share)
+
+Row outline
+-----------
+
+A second product places its clusters so that the configuration block must be wide and flat.
+For it we build a derivative, release 1.6, in which the same eight tiles stand in two rows of four on either side of a horizontal spine.
+The function, RTL, testbench, clocks and limits are those of release 1.5's 1.5 GHz grade, and the row outline is offered at 1.5 GHz only.
+The row top therefore closes at the 1.5 GHz periods (666.665 and 1,333.33 ps) with the flow's own margins (``constraints/cfg_top_rows_flow.sdc``), and not at the 625 ps of the stacks outline's flow constraints, which would spend SLVT cells and hold margin on a period that the row outline is never signed off at.
+The row tile keeps the stacks tile's netlist and flow constraints at 625 ps, so that its timing view leaves the top the same margin under 666.7 ps as the stacks tile's view leaves under 625 ps.
+The row top's flow constraints also repair the hold of ``rst_n`` and ``axi_rst_n`` against ``scan_clk`` through the reset bypass, into every register but the synchronizers' first stages. The stacks outline's flow constraints leave those paths out and its placement meets them, but the row top's first layout missed one by 10.1 ps in ``shift`` at FF (run top-r1).
+Its sign-off configurations are ``cfg_tile_rows`` and ``cfg_top_rows``. Their locked limits are those of ``cfg_tile`` and ``cfg_top``, die area goals included (12,300 and 135,300 um2).
+
+Both outlines are built and signed off from one checkout, and the stacks outline's layouts must rebuild unchanged, with the same DEF as release 1.5.
+The row outline therefore has scripts and settings of its own and changes none of the stacks outline's.
+
+The sizes below are derived from the tile's outline and the plan's rules, and every size is rounded up to the 0.576 um macro grid.
+The row outline's floorplan stage fixes the exact figures, and its layout run records them.
+Where a figure has a counterpart in the stacks outline, we measured it on release 1.5's layouts and reports (``make signoff`` at ``b25334b``), and the text says so.
+
+Tile outline
+~~~~~~~~~~~~
+
+The row tile takes the stacks tile's outline turned in size only, 121.824 x 81.216 um, so it is 1.5:1 width to height with the same 9,894 um2 and the same 64% utilization target.
+The height, 81.216 um, is 141 steps of the macro grid, so a tile mirrored about its x axis stays on the top's grid.
+The core margin stays 1.08 um (four rows, twenty sites), which leaves a core of 119.664 um by 292 rows (78.84 um), 9,434 um2.
+That is 0.2% less than the stacks tile's core of 443 rows.
+The band of 62 to 66% is measured with the taps and end caps, and on that measure release 1.5's routed tile (6,121.9 um2 of cells) stands at 65.2%.
+The first row tile came out at 65.1% (6,110.1 um2 of cells), 0.9 points under the ceiling.
+
+The tile cannot be the stacks tile turned by 90 degrees.
+The kit's FinFET gates must all run one way across the die, so every instance at the top is placed R0 or MX, never R90, and the tile is laid out again with its rows (0.27 um) along its long edge.
+Its floorplan keeps the data flow of the stacks tile. Ingress and dispatch lie along the inner (south) edge, the lanes and their dictionaries in the middle, and the eight port blocks along the outer (north) edge beside their pins.
+The flow now crosses the rows instead of running along them.
+The tile's grid is the stacks tile's: M1 and M2 rails, M5 straps of 0.12 um in pairs every 2.7 um, and M6 straps of 0.288 um every 5.4 um to the die edge, which are the supply pins.
+
+North-row tiles are placed R0 and south-row tiles MX, so the outer edge faces the die edge in both rows.
+MX keeps every pin's x, so PE order runs from west to east in both rows, and the M3 pins stay on the top's M3 tracks (the tile pitch of 123.840 um is a whole number of M3 pitches).
+
+Tile pins
+~~~~~~~~~
+
+A pin on the north or south edge must be on a vertical layer.
+Every signal pin is on M3, 0.018 x 0.24 um, one pin every third M3 track (0.108 um), in the order below from west to east.
+The positions below follow from that rule, and the row tile's pin placement records the exact ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Order
+     - Pins
+     - x (um)
+   * - north
+     - scan
+     - ``scan_en``, then ``scan_in[c]``, ``scan_out[c]`` for c = 0 to 31
+     - 65
+     - 2.0 to 8.9
+   * - north
+     - port p, p = 0 to 7
+     - ``pe_write_valid[p]``, ``pe_write_ready[p]``, ``pe_write_slot[8p+7:8p]``, ``pe_write_data[64p+63:64p]``, ``pe_commit[p]``
+     - 75 each
+     - 12.8 + 13.74p to 20.8 + 13.74p
+   * - south
+     - link and control
+     - ``link_data[63:0]``, ``link_valid``, ``link_kind[1:0]``, ``link_credit``, ``rst_n``, ``clk``, ``commit``, ``abort``, ``done``, ``done_error``, ``link_data[127:64]``
+     - 138
+     - 53.5 to 68.3, ``clk`` at 60.9
+
+The eight port groups share the north edge east of the scan pins in equal slots of about 13.7 um, each group centred in its slot.
+On the south edge ``clk`` sits at mid-width and the group is centred on it.
+The supply pins stay on M6, as in the stacks tile.
+
+We measured the stacks tile's pins in release 1.5's routed tile: 803 signal pins on M4 at 0.144 um, 665 on the outer edge (2.03 to 118.38 um) and 138 on the inner edge (50.99 to 70.72 um, ``clk`` at 60.924 um).
+The row tile has the same pins, but on a vertical layer they share the edge with the tile's M5 straps and their via stacks:
+
+* M5 at one pin every third track (0.144 um) would give 846 places along 121.824 um. The M5 strap pairs cross the whole core, and in release 1.5's tile they keep a minimum-width M5 wire off 226 of the 1,692 M5 tracks at the 0.024 um minimum spacing, and off 293 at the 0.072 um that the kit asks beside a wire wider than 0.025 um. That is 8 to 10 of every 56 tracks.
+  On a regular grid of every third track, the north edge then has 700 to 733 places on M5 for 665 pins, a margin of 5 to 10%, and each port's 75 pins would be split around five strap pairs.
+* M3 carries no straps. Its only obstacles in the core are the M3 pads (0.09 um) of the M2-to-M5 via stacks under each M5 strap, which block 8 of every 75 M3 tracks (240 of 2,256 in release 1.5's tile).
+  One pin every third M3 track gives 1,128 places along the north edge against 665 pins. The strap pitch is 75 tracks, so every strap pair blocks the same two or three of them, and 993 or 1,038 places are clear of the via stacks, depending on where the count starts.
+
+The M5 straps stop 1.06 um inside the die edge, so a pin never meets them, but a wire from a pin on a blocked track would have to leave it through a via within that margin, and we do not count on that for M5.
+On M3 the pin placement starts each port group on its own track and does not skip the via stacks, so in the first row tile 70 of the 665 north pins stand on M3 tracks that a via stack blocks in the core. Their wires leave the track within the 1.08 um margin, and that tile routed without a violation. The router's violation count on every row tile checks it.
+
+Die and spine
+~~~~~~~~~~~~~
+
+The die is built from the tile, two edge strips, two end margins, the channels and the spine, as in the stacks outline (Top floorplan, Die size), turned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Reason
+   * - Tile, w x h
+     - 121.824 x 81.216 um
+     - the row tile's outline
+   * - Edge strip, e
+     - 2.304 um
+     - rows for the buffers of the tiles' ports, between each row of tiles and the north or south die edge
+   * - End margin, b
+     - 2.304 um
+     - west and east die edges
+   * - Row channel, c
+     - 5.0 um
+     - between each row of tiles and the spine
+   * - Tile pitch, p
+     - w + 2.0 um, rounded up to the grid: 123.840 um
+     - leaves a 2.016 um channel between the tiles of a row
+   * - Spine, s
+     - 76.0 um, then rounded
+     - the horizontal track count (below)
+
+The width is 2 b + 3 p + w = 497.952 um, rounded up to 498.240 um, and the height 2 (e + h + c) + s = 253.040 um, rounded up to 253.440 um.
+The grid rounding puts the spine's south edge at 88.704 um, so each row channel is 5.184 um and the spine 76.032 um, 86.400 um with its two channels. The die is 126,274 um2, inside the goal of 135,300 um2 and 12.5% larger than the stacks die (112,212 um2).
+The core spans the die's height and stops 2.268 um (whole sites) short of the west and east edges, so the straps stay clear of the pins at the west end.
+
+In the stacks outline the spine's long wires run north on the vertical layers M3, M5 and M7. In the row outline they run east on the horizontal layers, and only M4 and M6 can take them, since M2 is taken by the rails and the cells' pins.
+The spine's height is therefore set by a track count.
+
+* Wires. Beyond the first tile column (tiles 0 and 4) run six links of 132 wires each (``link_data``, ``link_kind``, ``link_valid``, ``link_credit``), 792 in all. With them run ``done`` and ``done_error`` of those six tiles (12), ``commit`` and ``abort`` for the three columns (6, since release 1.5's top drives both tiles of a column from one net) and the six tiles' resets (6). That is 816 wires.
+* Tracks. M4 has 20.8 tracks per um (0.048 um pitch) and M6 15.6 (0.064 um), 36.5 per um together. The stacks spine was planned on about 2,000 vertical tracks in its 58 um after the straps and the router's reserve, 54% of its 64.2 raw tracks per um. The same share gives 19 usable horizontal tracks per um.
+* Height. The 816 wires may take at most half of the usable tracks, so the spine and its channels need 2 x 816 / 19 = 85.9 um, which gives a spine of 76 um between two 5 um channels. At 86.4 um the wires take 49.7%.
+
+A spine of 70 um (80 um with its channels) would offer about 1,520 tracks, and the 816 wires would take 54% of them (Design review, Row outline review, row 1).
+
+We checked this count against release 1.5's routed top, and counted the row spine's tracks in the same way:
+
+* Across the stacks spine and its channels (58.176 um) there are 3,737 vertical tracks on M3, M5 and M7, and 3,079 of them are clear of the straps and their via stacks, 2,617 after the router's 15% reserve. The estimate of about 2,000 (Top floorplan, Spine) was therefore conservative.
+  At y = 172 um, above the south band and below the first stations, 902 routed nets cross the spine, 29% of the clear tracks.
+  The top's global route ended one track over on one gcell edge in the south band (x 102.6, y 154.5 um) with the 15% reserve, and detailed routing ended without a violation.
+* In the row spine, the M2-to-M5 via stacks at every crossing of a rail and an M5 strap leave M4 pads on the rail lines, every 1.08 um along the spine. A long M4 wire must keep 0.048 um from a rail, which takes 15 of every 45 M4 tracks in the spine's rows. Release 1.5's top shows the effect. Of the 906 M4 wires that cross the stacks spine's centre line, only 98 lie on those tracks, which are a third of the tracks.
+  The M6 straps (0.288 um, one every 2.7 um) take 7 of every 42 M6 tracks.
+  Across the row spine and its channels that leaves 1,248 of 1,800 M4 tracks and 1,116 of 1,350 M6 tracks, 2,364 in all, and 2,009 after the router's reserve (23.3 per um). The 816 wires take 41% of them.
+* The clocks and scan enables of the six far tiles are buffer trees and add about 12 wires (828, 50.4% at 19 per um, 41% of the counted tracks).
+
+Channels
+~~~~~~~~
+
+The channels between the tiles of a row are 2.016 um and carry nothing but the top's straps.
+The row channels are 5.184 um and carry the links and control wires from the spine to the tiles' south-edge pins on M3, and their horizontal tracks count with the spine's.
+Both kinds are plain and under the 10 um limit.
+The rows that would cross the tiles and the channels are cut back to a strip of 43 sites (2.3 um) between the east tiles and the core's east edge, where they hold only their two end taps, and which the grid feeds as any strip.
+So no cell, tap or rail stands in a channel, while every row height keeps a tapped row, which sign-off's placement check needs: it indexes the rows as one column, and it judges each row's distance to a tap (runs top-r2 to top-r6).
+The core starts one row above the south die edge, so that no rail or via of the south strip's first row crosses the die edge.
+
+Top ports
+~~~~~~~~~
+
+A port that is wired to one tile pin alone sits on the die edge level with that pin and on its layer.
+All other ports are placed at the west end of the spine by the pin placer, two tracks from pin to pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``pe_*`` of tile t (index 8t+p)
+     - south for tiles 0 to 3, north for tiles 4 to 7
+     - M3, as the tile pin
+     - level with the tile's pins, so in PE order from west to east
+   * - ``scan_in``, ``scan_out`` bits 32t to 32t+31
+     - as for tile t
+     - M3, as the tile pin
+     - level with the tile's scan pins, at the west end of its outer edge
+   * - ``cm_*``, ``s_axi_*``
+     - west, within the spine
+     - M4, M6
+     - by the pin placer
+   * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - west, within the spine
+     - M4, M6
+     - by the pin placer
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` bits 256 to 269
+     - west, within the spine
+     - M4, M6
+     - by the pin placer
+
+Release 1.5's top has 705 ports at the south end of its spine (564 memory, 106 register and 35 clock, reset and test pins), 403 on M5 and 302 on M7 between x = 88.52 and 136.62 um.
+At two tracks from pin to pin, the row spine's 76 um hold about 795 pins on M4 and 597 on M6, about 1,390 places, and 48 um of it would still hold about 875.
+The 5,312 ports wired to tile pins take 2,656 of the 4,613 M3 places along each of the north and south edges. Their buffers stand in the edge strips beside their pins, in an exclusive region, as in the stacks top.
+
+Placement and clock
+~~~~~~~~~~~~~~~~~~~
+
+The data enters at the west end of the spine and runs east to the tile columns in turn.
+The register groups are held to bands across the spine for the first placement, as in the stacks top (Top floorplan, Placement by data flow), with each band now a stretch of the spine's length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Modules
+     - Centre
+   * - west
+     - ``u_reader``, ``u_skid``, ``u_crc``, ``u_parser``, ``u_registers``, ``u_load_timer``, ``u_core_events``, ``u_transmitter0`` to ``7``
+     - starts at the west end
+   * - column 1
+     - ``u_station1``, ``u_station5``
+     - middle of tile column 1 (tiles 1 and 5)
+   * - tiles 3 and 7, first stations
+     - ``u_station3_south``, ``u_station7_south``
+     - three quarters along tile column 1
+   * - commit
+     - ``u_commit``
+     - middle of the spine
+   * - column 2
+     - ``u_station2``, ``u_station6``
+     - middle of tile column 2
+   * - column 3
+     - ``u_station3_north``, ``u_station7_north``
+     - middle of tile column 3
+
+The commit controller at the middle of the spine lies about 190 um in a straight line from the inner pins of tiles 0, 3, 4 and 7, as in the stacks outline, where release 1.5's controller stands 189.5 um from tile 0's ``commit`` pin.
+The spine is 28 um taller, so the Manhattan wire of that hop grows from 220.6 um to about 229 um.
+In the first row top the commit register stands at about (248.0, 125.6) um, 227 um (Manhattan) from the ``commit`` pin of tile 0 and 231 um from that of tile 7, and every commit, abort and done hop keeps more than 12.6 ps of setup at 625 ps with the tiles' timing views. It stays a one-cycle hop, and flat timing checks it.
+
+The clock enters at the west end, and the tree builder takes the tiles' clock pins as sinks with the insertion delay of their timing views, as in the stacks top.
+The farthest tile clock pins (tiles 3 and 7) lie 434.7 um along the spine from the west edge, as those of tiles 3 and 7 lie from the south edge in the stacks outline, and 43.2 um from the spine's centre line against 29.1 um.
+
+The tree is not the stacks top's, although its reach is the same. We compared the first row top with the stacks top rebuilt from the same checkout, both from the flow's reports at 625 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stacks top
+     - First row top
+   * - Mean arrival at the port registers, SS
+     - 491.7 ps
+     - 527.4 ps
+   * - Mean arrival at the port registers, FF
+     - 310.4 ps
+     - 331.1 ps
+   * - Earliest and latest port register about the mean, FF
+     - -13.5 to +5.5 ps
+     - -27.0 to +12.9 ps
+   * - ``axi_clk`` ahead of the core registers' mean arrival before balancing, and the delay cells that close it
+     - 192.6 ps, 8 cells
+     - 375.4 ps, 15 cells
+   * - Worst hold at FF after routing
+     - 4.2 ps
+     - 1.0 ps (``cm_rsp_data`` into ``u_skid``)
+
+The earliest port register at FF is 6.3 ps inside sign-off's 33.3 ps (5% of 666.7 ps). The row top needs about twice the stacks top's delay cells on ``axi_clk``, and in the stacks top those cells already left the register domain 19.3 ps early at FF (run top-26, Top floorplan, Clock tree), since LVT cells speed up more from SS to FF than the tree does.
+The targets of the row top are those of the stacks top: port registers within 30 ps of their mean arrival at SS and at FF, and at least 4 ps of hold in the flow after routing. The clock stage must balance ``axi_clk`` at FF as well as at SS, and the layout check reads the spread of the port registers at both corners.
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+The top's grid is the stacks top's (power note, Grid), with M1 and M2 rails in the spine and strips, M5 straps of 0.12 um every 2.16 um and M6 straps of 0.288 um every 5.4 um in the spine and channels, M7 straps of 0.544 um every 10.8 um over the tiles and the spine, joining the tiles' M6 pins, and M8 and M9 straps of 1.6 um every 5.4 um, which carry power only.
+The north and south strips now run along the rows, and the core spans the die's height, so the regular M5 and M7 straps run through both strips and feed their rails. The strips need no pair of their own, unlike the stacks top's strips, which run across the rows.
+
+The bumps follow the same rule (power note, Bump map), with a 50 um pitch, the first at (25, 25) um from the lower-left corner, VDD and VSS alternating in both directions, and a bump kept where its 20 um pad lies wholly inside the die.
+The row outline gets its own map, generated by the same script from the row top's floorplan.
+
+* The die of 498.240 x 253.440 um takes 10 columns and 5 rows, 50 bumps, 25 VDD and 25 VSS. The spine lies under the third row (y = 125 um).
+* The outer bump centres lie 25.0 um from the west and south edges, 23.2 um from the east edge and 28.4 um from the north edge. In the stacks die the last column stands 50.2 um from the east edge, which is where release 1.5's worst drops are.
+* Each of tiles 0, 1, 2, 4, 5 and 6 has two bump centres per rail over it, and tiles 3 and 7 have three. The bumps at x = 125 um stand in the channel between the first two columns, with their pads over both tiles.
+
+IR per instance
+~~~~~~~~~~~~~~~
+
+The figures below are estimates. The per-instance report at 1.25 times peak power at 1.5 GHz on the row top checks them, at all eight instances and the spine's cells, against 3% per rail.
+
+The row die is close to the stacks die reflected in its diagonal.
+The reflection maps the south row onto the west stack, tile t onto tile t, and the bump lattice onto itself with the same rails, so each south-row tile has exactly the bump offsets of its west-stack counterpart.
+Each north-row tile has the same pattern with its outer edge 3.4 um farther from the bump row over it (26.1 um against 22.7 um).
+The top's drop is set mostly by how far the current spreads from a pad on the M8 and M9 straps (power note, Grid), and those two layers are the same in both directions.
+
+We therefore take each instance's counterpart in release 1.5's per-instance report, which was run at 1.6 GHz only, and scale it by the tile's power at 1.5 GHz over its power at 1.6 GHz (23.60 / 25.19 = 0.937). The spine's power scales by the same ratio.
+We add 0.05 points in the north row for its longer reach.
+The tile's own share is taken as the stacks tile's (0.426% on VDD and 0.306% on VSS at 1.25 times peak power at 1.6 GHz), since its grid is the same, and the row tile's sign-off measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Bumps per rail over it
+     - Counterpart in release 1.5 at 1.6 GHz, VDD and VSS (%)
+     - Estimate at 1.5 GHz, VDD (%)
+     - Estimate at 1.5 GHz, VSS (%)
+   * - ``u_tile0``
+     - 2
+     - ``u_tile0``, 1.229 and 1.258
+     - 1.15
+     - 1.18
+   * - ``u_tile1``
+     - 2
+     - ``u_tile1``, 1.192 and 0.970
+     - 1.12
+     - 0.91
+   * - ``u_tile2``
+     - 2
+     - ``u_tile2``, 1.145 and 0.956
+     - 1.07
+     - 0.90
+   * - ``u_tile3``
+     - 3
+     - ``u_tile3``, 1.443 and 0.963
+     - 1.35
+     - 0.90
+   * - ``u_tile4``
+     - 2
+     - ``u_tile0``
+     - 1.20
+     - 1.23
+   * - ``u_tile5``
+     - 2
+     - ``u_tile1``
+     - 1.17
+     - 0.96
+   * - ``u_tile6``
+     - 2
+     - ``u_tile2``
+     - 1.12
+     - 0.95
+   * - ``u_tile7``
+     - 3
+     - ``u_tile3``
+     - 1.40
+     - 0.95
+
+The worst estimate is ``u_tile7`` on VDD at about 1.4%, at the die's north-east corner, against 2.13% for the stacks outline's worst at 1.5 GHz (``u_tile4`` on VDD, 2.273% at 1.6 GHz).
+No instance is singled out in advance, because no die edge lies 50 um beyond its last bump.
+The spine's own cells are expected below the stacks top's 1.85% at 1.5 GHz (1.974% at 1.6 GHz, in the east strip), since no strip of the row die lies more than 28.4 um from its outer bumps.
+
+Spare cells
+~~~~~~~~~~~
+
+The rule is the stacks outline's (Spare cells), so every logic cell of a level lies within 25 um of a group's centre, Manhattan from the cell's centre. The groups hold the same cells, and the revision tie pairs stay, placed by the spares stage as before. Only the layout of the groups follows the new outline.
+
+* Tile. The 32 groups stand in eight columns and four rows, the stacks tile's four columns and eight rows turned, about one column for each PE port slot. Columns 15.0 um and rows 19.7 um apart leave no point of the core more than about 17.3 um from a group's centre. The north row of groups lies among the port blocks and the south row by ingress and dispatch.
+* Spine. Three lines of groups, at one sixth, one half and five sixths of the spine's height (12.7, 38.2 and 63.7 um above its south edge, 25.5 um apart). Along each line the groups stand at most every 24 um, 22 on each line. The run divides the spine's length evenly, with its end groups half a pitch from its ends.
+  A cell at the spine's edge, or midway between two lines, is then at most 12.7 + 12 = 24.7 um from a group's centre.
+* Strips. The north and south strips hold port buffers only, and each takes 11 small groups at most 46 um apart, as in the stacks top.
+
+The stacks spine's two columns, at a quarter and three quarters of its 48 um width, leave 12.0 + 12 = 24.0 um. Two lines at a quarter and three quarters of the row spine's 76 um would leave 19.1 + 12 = 31.1 um, and would need a group every 11.8 um along each line to meet 25 um, about 84 groups in the spine against 63 for three lines at 24 um (Design review, Row outline review, row 2).
+The stacks top's finer pitch of 16 um through its south band, taken over for the first 100 um of the row spine, gave 94 groups, 3.18% of the top's cells, over the 3% that the spares may take (run top-r1). At 24 um along the whole spine the row top has 88 groups (66 in the spine and 11 in each strip), 1,408 cells, 161.7 um2 and 132 spare flops (run top-r3), against the 70 groups and 96 spare flops of release 1.5's top.
+The floorplan check's spacing figure measures the rule on the row top.
+
+Scan
+~~~~
+
+Scan keeps its rules (Test), with chains of at most 400 flops, balanced within 5% over the whole cluster.
+The chains are stitched again on the new placements.
+
+* Each tile has 32 chains of 371 or 372 flops, 371 to 374 with the spare flops in the first row tile. They fan out from the scan pins at the west end of the north edge in sectors of equal flop count, and each runs out along one half of its sector and back along the other, so both of its ends lie towards the scan pins.
+* The top has 14 chains of its own, from ``scan_in[256+c]`` to ``scan_out[256+c]``. Each runs east along the spine over its stretch and back, so both of its ends face the pins at the west end. The spares stage adds each of the 144 spare flops to the nearest chain that is still short, so in the first row top the chains hold 368 to 374 flops, within 1.6% of the tiles' chains.
+* The tiles' chains pass straight from a port on the north or south die edge to the tile and back.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+* ``rtl/`` is release 1.5's, locked, so ``ID`` reads ``32'h4346_4702`` on both products. The testbench, the reference model and the protocol models are the same.
+* The clocks and modes of the 1.5 GHz grade: ``clk`` at 666.7 ps, ``axi_clk`` at 1,333.3 ps, ``scan_clk`` at 5 ns, 20 ps of setup and 8 ps of hold uncertainty, 5% OCV, ``func`` and ``shift``.
+* The port budgets at the top (configuration memory 300 ps, PE ports 235 ps, AXI4-Lite 650 ps, each with a minimum of 0) and the tile's own budgets (Tile budgets and clock targets at 625 ps), which are the same in picoseconds at both grades.
+* The IR shares (0.5% for the tile, 1.9% for the top at peak power), the routing layers (the tile on M1 to M6, the top's signals on M1 to M7, M8 and M9 for power), at most 25% SLVT, the tile's utilization band of 62 to 66%, the 10 um channel limit, the 60 ps clock transition, and the reload and commit goals (200 and 7 cycles).
+* The project's own checks run on the row outline as on the stacks outline: flat timing, clock transition, SLVT share, channels, utilization, scan shift, the four-state reset check, equivalence, the floorplan check with its pin layers and sides, and the per-instance IR report.

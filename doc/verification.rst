@@ -53,6 +53,42 @@ Checks in every run
 * At each idle point ``COUNTS``, ``ERROR``, ``LAST_CRC``, ``LAST_IMAGE`` and ``STATUS`` match what the loads pushed since the last reset must leave.
 * A watchdog fails a run that stops making progress.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 adds the row outline (specification, Row outline) and changes neither the RTL nor the testbench.
+The testbench, its make include, the design files and the model data are release 1.5's and stay locked. ``tb/pending`` holds only its locked row, reworded for the row outline, and no item.
+
+The row outline's configurations, ``cfg_tile_rows`` and ``cfg_top_rows``, take the same design files and RTL as ``cfg_tile`` and ``cfg_top``, so their function groups (lock, design, testbench, coverage, mutants) run the same testbench on the same RTL.
+The synthesized netlists in ``build/rows`` have the same sums as the stacks outline's, and the row layouts are new, so the checks on the routed netlists and the layouts run again on the row outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Source
+   * - Testbench, coverage, mutants of the tile's configuration
+     - 12 of 12 runs pass, lines and branches 100%, mutants 30 of 30 and control 19 of 20, reload 194 cycles, commit 6 cycles
+     - ``cfg_tile_rows`` sign-off of tile-r1
+   * - Gate-level runs of the row tile
+     - all 12 runs pass on the synthesized and the routed netlist, from four start states each
+     - ``cfg_tile_rows`` sign-off of tile-r1
+   * - Equivalence of the row tile
+     - the synthesized netlist equal to the RTL and the routed netlist to the synthesized one (595 outputs, 11,950 next states)
+     - ``cfg_tile_rows`` sign-off of tile-r1
+   * - Scan shift
+     - 270 of 270 chains shift, 362 to 374 flops
+     - ``make OUTLINE=rows scan-shift-cfg_top`` at ``43e70bf``, on top-r6 and tile-r1
+   * - Four-state reset on the synthesized netlists
+     - pass, 254 cycles
+     - ``make OUTLINE=rows reset-x-netlist`` at ``d41f510``, whose synthesized netlists top-r6 shares
+   * - Flat timing
+     - all six cases pass (three modes at SS and FF), +22.5 ps setup in ``func`` at SS, +8.7 ps hold at FF in all three modes
+     - ``make OUTLINE=rows flat-timing`` at ``43e70bf``, on top-r6 and tile-r1
+
+Not yet run at the time of writing are the row top's testbench, gate-level runs and equivalence in ``cfg_top_rows``, and the whole of the release's ``make signoff``. The figures of the release's ``make signoff`` will be added here.
+
 Release 1.5
 ~~~~~~~~~~~
 
