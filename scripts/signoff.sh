@@ -65,12 +65,14 @@ step rows/build "${rows_make[@]}" "${build_targets[@]}" &
 wait
 
 # SIGN-OFF
-# The three tiles first, side by side, since a top's levels check reads its tile's run; then the tops, at most
-# SIGNOFF_TOPS of them at a time. Each run takes SIGNOFF_CORES cores. A configuration whose outline did not build is
-# not run. Memory bounds the overlap: a whole tile run on 4 cores peaked at 13.2 GB and a whole top run on 15 cores
-# at 27.4 GB, so a run starts only once the machine has that much available, and SIGNOFF_STAGGER seconds after the
-# one before, to keep the early peaks of runs apart.
-signoff_tops=${SIGNOFF_TOPS:-2}
+# The three tiles first, side by side, since a top's levels check reads its tile's run; then the three tops, side by
+# side as well. Each run takes SIGNOFF_CORES cores. A configuration whose outline did not build is not run. Memory
+# bounds the overlap: a whole tile run on 4 cores peaked at 13.2 GB, and two whole top runs on 4 cores each held
+# 19 GB between them with the machine's other work, so a run starts only once the machine has 14 GB (tile) or 20 GB
+# (top) available, and SIGNOFF_STAGGER seconds after the one before, to keep the early peaks of runs apart. Most of a
+# top's run is one core's work in its clocks and constraints checks, so three tops side by side take little longer
+# than one.
+signoff_tops=${SIGNOFF_TOPS:-3}
 signoff_stagger=${SIGNOFF_STAGGER:-300}
 signoff_config() {
   local build_step=build
@@ -106,7 +108,7 @@ for config in cfg_tile cfg_tile_1600 cfg_tile_rows; do
 done
 wait
 for config in cfg_top cfg_top_rows cfg_top_1600; do
-  start_signoff "$config" 28 "$signoff_tops"
+  start_signoff "$config" 20 "$signoff_tops"
 done
 wait
 
