@@ -985,7 +985,7 @@ The rule is the stacks outline's (Spare cells), so every logic cell of a level l
 * Strips. The north and south strips hold port buffers only, and each takes 11 small groups at most 46 um apart, as in the stacks top.
 
 The stacks spine's two columns, at a quarter and three quarters of its 48 um width, leave 12.0 + 12 = 24.0 um. Two lines at a quarter and three quarters of the row spine's 76 um would leave 19.1 + 12 = 31.1 um, and would need a group every 11.8 um along each line to meet 25 um, about 84 groups in the spine against 63 for three lines at 24 um (Design review, Row outline review, row 2).
-The stacks top's finer pitch of 16 um through its south band, taken over for the first 100 um of the row spine, gave 94 groups, 3.18% of the top's cells, over the 3% that the spares may take (run top-r1). At 24 um along the whole spine the row top has 88 groups (66 in the spine and 11 in each strip), 1,408 cells, 161.7 um2 and 132 spare flops (run top-r3), against the 70 groups and 96 spare flops of release 1.5's top.
+The stacks top's finer pitch of 16 um through its south band, taken over for the first 100 um of the row spine, gave 94 groups, 3.18% of the top's cells, over the 3% that the spares may take (run top-r1). At 24 um along the whole spine the row top has 88 groups (66 in the spine and 11 in each strip), 1,408 cells, 161.7 um2 and 132 spare flops (runs top-r3 to top-r6), against the 70 groups and 96 spare flops of release 1.5's top.
 The floorplan check's spacing figure measures the rule on the row top.
 
 Scan
@@ -995,7 +995,7 @@ Scan keeps its rules (Test), with chains of at most 400 flops, balanced within 5
 The chains are stitched again on the new placements.
 
 * Each tile has 32 chains of 371 or 372 flops, 371 to 374 with the spare flops in the first row tile. They fan out from the scan pins at the west end of the north edge in sectors of equal flop count, and each runs out along one half of its sector and back along the other, so both of its ends lie towards the scan pins.
-* The top has 14 chains of its own, from ``scan_in[256+c]`` to ``scan_out[256+c]``. Each runs east along the spine over its stretch and back, so both of its ends face the pins at the west end. The spares stage adds each of the 144 spare flops to the nearest chain that is still short, so in the first row top the chains hold 368 to 374 flops, within 1.6% of the tiles' chains.
+* The top has 14 chains of its own, from ``scan_in[256+c]`` to ``scan_out[256+c]``. Each runs east along the spine over its stretch and back, so both of its ends face the pins at the west end. The spares stage adds each of the 132 spare flops to the nearest chain that is still short, so in run top-r6 the top's chains hold 362 to 373 flops and the cluster's 362 to 374, within 3.3% of each other.
 * The tiles' chains pass straight from a port on the north or south die edge to the tile and back.
 
 What stays the same
