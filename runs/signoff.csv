@@ -35,6 +35,24 @@ cfg_tile_1600,setup_slack_ns,0.016543
 cfg_tile_1600,synth_cells,22375
 cfg_tile_1600,timed_endpoints,49204
 cfg_tile_1600,wire_length_um,182781
+cfg_tile_rows,bench_commit_cycles,6
+cfg_tile_rows,bench_peak_complement_fraction,1
+cfg_tile_rows,bench_peak_end_ns,4387
+cfg_tile_rows,bench_peak_start_ns,765
+cfg_tile_rows,bench_peak_writes_per_port_cycle,0.9938
+cfg_tile_rows,bench_reload_cycles,194
+cfg_tile_rows,cell_area_um2,6110.1
+cfg_tile_rows,core_area_um2,9434.31
+cfg_tile_rows,die_area_um2,9894.06
+cfg_tile_rows,excepted_endpoints,0
+cfg_tile_rows,exceptions,2
+cfg_tile_rows,hold_slack_ns,0.008128
+cfg_tile_rows,period_ns,0.666665
+cfg_tile_rows,power_mw,23.5317
+cfg_tile_rows,setup_slack_ns,0.057274
+cfg_tile_rows,synth_cells,22375
+cfg_tile_rows,timed_endpoints,49204
+cfg_tile_rows,wire_length_um,181186
 cfg_top,bench_commit_cycles,6
 cfg_top,bench_peak_complement_fraction,1
 cfg_top,bench_peak_end_ns,4387
@@ -92,3 +110,22 @@ cfg_top_eco,setup_slack_ns,0.006279
 cfg_top_eco,synth_cells,18971
 cfg_top_eco,timed_endpoints,33484
 cfg_top_eco,wire_length_um,452024
+cfg_top_rows,bench_commit_cycles,6
+cfg_top_rows,bench_peak_complement_fraction,1
+cfg_top_rows,bench_peak_end_ns,4387
+cfg_top_rows,bench_peak_start_ns,765
+cfg_top_rows,bench_peak_writes_per_port_cycle,0.9938
+cfg_top_rows,bench_reload_cycles,194
+cfg_top_rows,cell_area_um2,5659.65
+cfg_top_rows,core_area_um2,125412
+cfg_top_rows,die_area_um2,126274
+cfg_top_rows,excepted_endpoints,10
+cfg_top_rows,exceptions,11
+cfg_top_rows,hold_slack_ns,0.007343
+cfg_top_rows,max_delays_ns,1.8
+cfg_top_rows,period_ns,0.666665
+cfg_top_rows,power_mw,220.772
+cfg_top_rows,setup_slack_ns,0.026921
+cfg_top_rows,synth_cells,19302
+cfg_top_rows,timed_endpoints,33556
+cfg_top_rows,wire_length_um,457231
