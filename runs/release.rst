@@ -1,3 +1,10 @@
+Release 1.6, in progress
+========================
+
+Release 1.6's candidate is commit ``545cdec``, which ``make signoff`` passed from a clean clone with all six configurations at SIGNOFF PASS (``runs/make_signoff.rst``).
+In that clone and build, ``signoff run signoff/cfg_tile_rows.toml --release --out build/release/cfg_tile_rows`` gave SIGNOFF PASS with nothing open, 29 checks passed in 950 s; its record check compared the run with the renewed ``runs/signoff.csv``.
+The release runs of ``cfg_tile``, ``cfg_tile_1600``, ``cfg_top``, ``cfg_top_1600`` and ``cfg_top_rows`` have not been run yet, so release 1.6 is not made.
+
 Release 1.5
 ===========
 
