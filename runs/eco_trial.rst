@@ -26,6 +26,31 @@ The lines of that run:
    eco-trial-cfg_tile: the moved spare fails the frozen check, as it must
    eco-trial-cfg_top: the trial passes the frozen check
 
+On the row outline
+------------------
+
+``make OUTLINE=rows eco-trial`` makes the same two changes on the row outline's layouts (runs tile-r1 and top-r6, specification, Row outline), in ``build/rows/eco_trial``.
+The figures are from the CI run from a clean clone of commit ``203dbbb``, with an empty HOME, which passed in 1,044 s; its layouts are those of release 1.6's candidate ``545cdec``, DEF for DEF.
+The row tile's nearest group with a free inverter pair is ``spare_g27``, 13.2 um from the register, so the new nets are longer than on the stacks tile and the register's setup at the flow's 625 ps falls from 65.4 to 17.3 ps, which makes it the tile's worst path in that session (20.0 ps before the change).
+The lines of that run:
+
+.. code-block:: text
+
+   eco-trial: before, worst setup 20.0 ps at slow, worst hold 8.7 ps at fast
+   eco-trial: g_port[3].u_port.queue_word0[20]$_DFF_P_, D on _13935_, spare_g27 13.2 um away
+   eco-trial: before, setup 65.4 ps, hold 36.9 ps at g_port[3].u_port.queue_word0[20]$_DFF_P_/D
+   eco-trial: spare_g27_INVx2_0 and spare_g27_INVx2_1 between _13935_ and D
+   eco-trial: after, setup 17.3 ps, hold 55.1 ps at g_port[3].u_port.queue_word0[20]$_DFF_P_/D
+   eco-trial: after, worst setup 17.3 ps at slow, worst hold 8.7 ps at fast
+   eco-trial-cfg_tile: session took 14 s
+   eco-trial: before, worst setup 20.0 ps at slow, worst hold 8.4 ps at fast
+   eco-trial: ID[7:0] from 0x02 to 0x06, bit 2 on u_registers.u_revision.g_bit[2].u_high
+   eco-trial: after, worst setup 20.0 ps at slow, worst hold 8.4 ps at fast
+   eco-trial-cfg_top: session took 9 s
+   eco-trial-cfg_tile: the trial passes the frozen check
+   eco-trial-cfg_tile: the moved spare fails the frozen check, as it must
+   eco-trial-cfg_top: the trial passes the frozen check
+
 The sections below are release 1.3's record of the same target.
 
 On release 1.3's base
