@@ -526,4 +526,5 @@ The lowest rails (VSS on M1 and M2) reach down to y = 0.261 um and the lowest vi
 At the east end the rails stop at the core's edge, 0.252 um inside the die, and the easternmost via at 0.072 um inside it.
 Only the M8 and M9 straps, which run to the die edges by design, end on them.
 The route log of top-r6 carries no such warning.
-Sign-off's DRC and LVS of the row top have not yet run.
+In release 1.6's ``make signoff`` (commit ``545cdec``), sign-off's DRC of the row top ran its deck on 260 of the die's 1,300 windows with no judged marker, and its LVS traced the GDS's metal to the cells' pins with 0 shorts and 0 of 50,201 nets open.
+The kit has no LVS deck, so no device was extracted, and the DRC windows are a sample (``runs/release.rst``).

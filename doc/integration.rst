@@ -300,7 +300,7 @@ The tiles' chains hold 371 to 374 flops. The top's 14 chains hold 373 flops, exc
 Open items
 ~~~~~~~~~~
 
-* The release's ``make signoff`` of ``cfg_tile_rows`` and ``cfg_top_rows`` has not yet finished. The row top's power, its own drop, DRC, LVS, clock checks, gate-level runs and equivalence come with it, and so do the row cluster's figures.
+* Release 1.6's ``make signoff`` at commit ``545cdec`` signed off ``cfg_tile_rows`` and ``cfg_top_rows``: the row cluster draws 220.8 mW at TT in the peak window (23.53 mW a tile), the top's own drop is 0.88% on VDD and 0.83% on VSS, and the top's registers at ports lie within 14.6 ps of their mean arrival on ``clk`` and 5.5 ps on ``axi_clk`` at SS. Its DRC ran on a sample of 260 of the die's 1,300 windows, and its LVS traces metal to the cells' pins without a device deck, as for the stacks outline.
 * Margins are thin. Sign-off of top-r6 (placement, slack, electrical, rebuilt, grid and routing alone) meets setup by 26.9 ps and hold by 7.3 ps (``shift`` at FF, ``cm_rsp_data`` into the skid buffer), flat timing meets hold by 8.7 ps at FF, and the row tile's sign-off meets setup by 57.3 ps and hold by 8.1 ps.
 * The register domain's mean arrival is 20.4 ps after the core domain's at SS, against 3.4 ps in the stacks top, and 1.0 ps ahead at FF (Clocks above).
 * ``u_tile4`` has no delay cell ahead of its ``clk`` pin, since one overshot, and on the global routes its registers come 10.4 ps ahead of the core registers at SS, outside the balancing's tolerance of 8 ps (Top floorplan, Row top, Clock tree).

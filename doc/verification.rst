@@ -87,7 +87,29 @@ The synthesized netlists in ``build/rows`` have the same sums as the stacks outl
      - all six cases pass (three modes at SS and FF), +22.5 ps setup in ``func`` at SS, +8.7 ps hold at FF in all three modes
      - ``make OUTLINE=rows flat-timing`` at ``43e70bf``, on top-r6 and tile-r1
 
-Not yet run at the time of writing are the row top's testbench, gate-level runs and equivalence in ``cfg_top_rows``, and the whole of the release's ``make signoff``. The figures of the release's ``make signoff`` will be added here.
+Release 1.6's ``make signoff``, from a clean clone of commit ``545cdec``, ran the rest on the row top (``runs/make_signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Source
+   * - Testbench, coverage, mutants of the top's configuration
+     - 12 of 12 runs pass, lines 99.7% (677 of 679) and branches 98.1% (303 of 309), mutants 29 of 30 and control 18 of 20 with the stacks top's three survivors, reload 194 cycles, commit 6 cycles
+     - ``cfg_top_rows`` sign-off of top-r6
+   * - Gate-level runs of the row top
+     - all 12 runs pass on the synthesized and the routed netlist, from four start states each
+     - ``cfg_top_rows`` sign-off of top-r6
+   * - Equivalence of the row top
+     - the routed netlist equal to the synthesized one (4,827 outputs, 5,125 next states); the synthesized netlist equal to the RTL with 85 of 21,526 compare points (the CRC's state) resting on 20,000 random cycles
+     - ``cfg_top_rows`` sign-off of top-r6
+   * - Our equivalence check of both row levels
+     - pass
+     - ``make OUTLINE=rows equivalence-cfg_tile equivalence-cfg_top`` in the same run
+   * - Scan shift, four-state reset, flat timing
+     - the figures above, again
+     - the same run
 
 Release 1.5
 ~~~~~~~~~~~

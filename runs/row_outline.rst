@@ -58,5 +58,17 @@ None of them lay along the spine beyond the west band, where the six far links r
   Total          8505607        805603            9.47%
   Tightest area (73.0, 160.7) (75.2, 163.0) um: 80% of what detailed routing can fill; 0.0% of the die is above 100%.
 
-The locations come from the router's congestion report of each round (``global_route -congestion_report_iter_step 1`` in a session of its own on top-r2's ``cts.odb``, with the stage's layers and adjustments).
+The final layout, top-r6, was judged on its route stage's log (the flow's global route, before detailed routing): the first routes overflowed by 492 tracks on 465 gcell edges, one round of rerouting left 18 edges, and seven extra rounds left none.
+At the end M4 was 20.74% used and M6 19.63%, and the tightest area was (65.0, 104.9) to (67.3, 107.2) um, in the spine's west part, at 83% of what detailed routing can fill; no part of the die was above 100%.
+The route stage does not write the per-round congestion report, so where top-r6's 18 edges lay was not read.
+
+::
+
+  Layer         Resource        Demand        Usage (%)
+  M4             1256095        260564           20.74%
+  M6              805767        158161           19.63%
+  Total          8480891        798510            9.42%
+  Tightest area (65.0, 104.9) (67.3, 107.2) um: 83% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The locations of top-r2's edges come from the router's congestion report of each round (``global_route -congestion_report_iter_step 1`` in a session of its own on top-r2's ``cts.odb``, with the stage's layers and adjustments).
 No picture of the congestion map was made, since the router writes no map of its own.

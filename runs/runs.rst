@@ -666,3 +666,80 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 5,406
      - ``grade_closure.rst``
+   * - tile-r1
+     - row tile, 625 ps
+     - ``588472f``
+     - final
+     - 20.0
+     - 0.0
+     - 8.7
+     - 0
+     - 0
+     - 6,110
+     - ``row_outline.rst``
+   * - top-r1
+     - row top, 625 ps, with tile-r1
+     - ``dc62849`` with the stacks top's flow constraints
+     - final
+     - -8.2
+     - not kept
+     - 1.0
+     - not kept
+     - not kept
+     - not kept
+     - ``row_outline.rst``
+   * - top-r2
+     - row top, 666.7 ps, with tile-r1
+     - ``dc62849``
+     - final
+     - 20.2
+     - not kept
+     - 8.1
+     - 0
+     - 0
+     - not kept
+     - ``row_outline.rst``
+   * - top-r3
+     - row top, 666.7 ps, with tile-r1
+     - ``d41f510``
+     - final
+     - 19.9
+     - not kept
+     - 8.1
+     - not kept
+     - 0
+     - not kept
+     - ``row_outline.rst``
+   * - top-r4
+     - row top, 666.7 ps, with tile-r1
+     - ``974fe23`` without its M6 offset
+     - final
+     - 20.0
+     - not kept
+     - 8.0
+     - not kept
+     - 2
+     - not kept
+     - ``row_outline.rst``
+   * - top-r5
+     - row top, 666.7 ps, with tile-r1
+     - ``974fe23``
+     - final
+     - 20.2
+     - not kept
+     - 8.9
+     - not kept
+     - 0
+     - not kept
+     - ``row_outline.rst``
+   * - top-r6
+     - row top, 666.7 ps, with tile-r1
+     - ``43e70bf``
+     - final
+     - 20.0
+     - 0.0
+     - 8.4
+     - 0
+     - 0
+     - 5,660
+     - ``row_outline.rst``
