@@ -71,4 +71,6 @@ The route stage does not write the per-round congestion report, so where top-r6'
   Tightest area (65.0, 104.9) (67.3, 107.2) um: 83% of what detailed routing can fill; 0.0% of the die is above 100%.
 
 The locations of top-r2's edges come from the router's congestion report of each round (``global_route -congestion_report_iter_step 1`` in a session of its own on top-r2's ``cts.odb``, with the stage's layers and adjustments).
-No picture of the congestion map was made, since the router writes no map of its own.
+The router writes no map picture of its own. The congestion map of top-r6 (``make OUTLINE=rows congestion-image``: ``doc/images/congestion_rows.png``, ``runs/congestion_rows.txt``) reads the tracks and usage of each gcell and layer from the database that the route stage saved after global routing, made in the working build, whose row top's final DEF has the same sum as that of the release's build of ``545cdec`` (top-r6).
+It shows what the overflow reports did: clear of the tiles, the horizontal layers reach 90% on 30 gcells, all in the west band (the most, 20, at x 60 to 80 um and y 100 to 120 um, highest 97.2%), and east of x = 100 um they are 32 to 45% used on average with no gcell at 90%.
+The vertical layers reach at most 89.2%. The map counts blockages as taken and divides by the router's full tracks, so its shares are higher than the router's usage figures above.
