@@ -1,9 +1,81 @@
-Release 1.6, in progress
-========================
+Release 1.6
+===========
 
-Release 1.6's candidate is commit ``545cdec``, which ``make signoff`` passed from a clean clone with all six configurations at SIGNOFF PASS (``runs/make_signoff.rst``).
-In that clone and build, ``signoff run signoff/cfg_tile_rows.toml --release --out build/release/cfg_tile_rows`` gave SIGNOFF PASS with nothing open, 29 checks passed in 950 s; its record check compared the run with the renewed ``runs/signoff.csv``.
-The release runs of ``cfg_tile``, ``cfg_tile_1600``, ``cfg_top``, ``cfg_top_1600`` and ``cfg_top_rows`` have not been run yet, so release 1.6 is not made.
+Release 1.6 is commit ``545cdec``: the stacks outline of release 1.5, rebuilt with release 1.5's final DEF sums, and the row outline beside it, from one checkout (``runs/row_outline.rst``).
+``make signoff`` ran from a clean clone of that commit with an empty build folder and passed every step in 7,619 s (``runs/make_signoff.rst``). It built both outlines once, signed off all six configurations whole, and ran every own check of both outlines.
+In the same clone and build, ``signoff run signoff/NAME.toml --release --out build/release/NAME`` then ran whole for the six configurations, one at a time, in the order of the table.
+The record check compared each with the ``runs/signoff.csv`` that the ``make signoff`` run had just renewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Passed
+     - Not applicable
+     - Time
+   * - ``cfg_tile_rows``
+     - SIGNOFF PASS
+     - 29
+     - frozen, macros, antenna, levels, faults
+     - 950 s
+   * - ``cfg_tile``
+     - SIGNOFF PASS
+     - 29
+     - frozen, macros, antenna, levels, faults
+     - 541 s
+   * - ``cfg_tile_1600``
+     - SIGNOFF PASS
+     - 29
+     - frozen, macros, antenna, levels, faults
+     - 542 s
+   * - ``cfg_top``
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 3,401 s
+   * - ``cfg_top_1600``, first run
+     - SIGNOFF FAIL
+     - 26
+     - frozen, antenna, faults
+     - 3,956 s
+   * - ``cfg_top_rows``
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 3,822 s
+   * - ``cfg_top_1600``, again
+     - SIGNOFF PASS
+     - 31
+     - frozen, antenna, faults
+     - 3,615 s
+
+The first run of ``cfg_top_1600`` failed four checks that rest on one timing session, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, and with them ``record``, which then lacked their figures: the session, which times each port's paths one query at a time in ``func`` at SS, had not finished after the command's 60 minutes and was stopped.
+Its other 26 checks passed. The same session had taken 49 minutes in ``make signoff`` three hours before, with the three tops side by side.
+A CI trial ran beside the release run for its first 10 minutes, and single-threaded runs on this machine's cores took from 1.10 to 1.94 s for the same loop when measured afterwards, so the session's time depends on the load of the host.
+The row top's run that followed passed, its session ending 59 minutes after it started, one minute inside the time-out, and ``cfg_top_1600`` then ran again alone and passed, its session ending after 57 minutes.
+The row top's release folder was emptied afterwards, when a repeat of that run was started by mistake and stopped at once; the run's printed output was kept whole, and its last lines are below.
+
+The last lines of the row top's run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1345 s
+   PASS  clocks       13 of 13 items passed, 3811 s
+   PASS  exceptions   3 of 3 items passed, 3811 s
+   PASS  constrained  19 of 19 items passed, 3812 s
+   PASS  sdc          22 of 22 items passed, 3817 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cfg_top_rows: 31 passed; not applicable: frozen, antenna, faults
+
+What the release runs left out or estimated, beside the notes of release 1.5 and 1.3 below, which hold for both outlines:
+
+* The row top's ``rtl`` check rests 85 of its 21,526 compare points (the CRC's state) on 20,000 random cycles, and the stacks top's 83 of 21,537.
+* The row top's DRC ran on 260 of the die's 1,300 windows, the stacks top's on 230 of 1,150, and each tile's on 36 of 117.
+* The row outline's mutants are the stacks outline's draw, with the same survivors at both levels (verification note, Release 1.6).
 
 Release 1.5
 ===========
