@@ -22,7 +22,7 @@ Clocks and resets
      - Register clock, 750 MHz. It is divided from ``clk`` outside the block, and its rising edges coincide with every second rising edge of ``clk``.
    * - ``rst_n``
      - both
-     - Core reset, active low. At the top it is asynchronous and passes a two-flop synchronizer. At the tile it is already synchronous.
+     - Core reset, active low. At the top it is asynchronous and passes a two-flop synchronizer. At the tile it is already synchronous and passes one register: the tile's registers are cleared from the second ``clk`` edge after ``rst_n`` falls, and the tile takes a flit from the second edge after it rises.
    * - ``axi_rst_n``
      - top
      - Register reset, active low, asynchronous, synchronized in the register domain.
@@ -52,7 +52,9 @@ Minimum reset lengths:
 
 No port accepts a transfer while the logic behind it is in reset.
 During a core reset ``cm_req_valid``, ``cm_rsp_ready``, ``pe_write_valid`` and ``pe_commit`` are 0.
-During a register reset ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0.
+Of the first three ``axi_clk`` edges that see ``axi_rst_n`` low, the second asserts the synchronized register reset and the third clears the registers.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from the second edge until the register domain has left reset, so no handshake completes at the third edge or during the reset.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 from the third edge until a transfer taken after the reset is answered. A transfer whose handshake completed at the first or second edge is answered, with its response valid until the third edge.
 
 What each reset does alone:
 
@@ -111,6 +113,7 @@ Configuration memory
      - Beat data. Byte ``i`` of the beat is ``cm_rsp_data[8i+7:8i]``, and lies at byte address ``addr + 64b + i``.
 
 The reader issues one request for each descriptor, with the descriptor's address and beat count.
+A request holds ``cm_req_valid``, ``cm_req_addr`` and ``cm_req_beats`` until it is accepted, unless a core reset clears it.
 The memory returns exactly ``cm_req_beats`` beats for every request, in request order, and may hold ``cm_rsp_valid`` low between any two beats.
 At most two requests are outstanding (accepted, with beats still to come).
 The memory must send no beat that no request asked for.
@@ -274,11 +277,11 @@ The top holds the latest beat that writes until the next beat that writes or the
 
 A flit is malformed when
 (a) ``link_kind`` is 3,
-(b) it is a dictionary flit and the tile already has four dictionary flits or a token flit of the current image,
+(b) it is a dictionary flit and the tile already has four dictionary flits or has taken a token flit of the current image, dropped or not,
 (c) it is a token flit and the tile has fewer than four dictionary flits of the current image, or
 (d) it is a token flit with the reserved bit set, a ``count`` above 6, a ``position`` at or above ``count`` with ``literal`` set, ``literal`` set with ``count`` 0, or more than six units in use.
 A malformed flit is dropped without any write, and sets the tile's error for the image.
-A token whose slot is 64 or more is dropped without a write and sets the error too. The other tokens of its flit are written.
+A token whose slot is 64 or more, whatever its mask, is dropped without a write and sets the error too. The other tokens of its flit are written.
 The current image ends at its end flit.
 
 Done and commit
@@ -342,7 +345,7 @@ PE write ports
      - One-cycle pulse, in the same cycle at all 64 ports. The PE swaps its shadow and active contexts.
 
 A write is accepted in a cycle where ``pe_write_valid`` and ``pe_write_ready`` are both 1.
-While ``pe_write_valid`` is 1 and the write is not accepted, slot and data hold.
+While a write is not accepted, ``pe_write_valid`` stays 1 and slot and data hold, unless a core reset clears it.
 While ``pe_write_valid`` is 0, slot and data carry no meaning and may change.
 Each port takes at most one write per cycle.
 ``pe_commit`` is never 1 in a cycle with ``pe_write_valid`` at 1 for the same image, because the commit follows ``done``.
@@ -362,8 +365,9 @@ Registers
 AXI4-Lite, 32-bit data, 12-bit byte address, in the ``axi_clk`` domain.
 Address bits 1:0 are ignored.
 
-The slave accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1 and no write response is waiting. It then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and ``s_axi_bvalid`` in the next cycle.
-It accepts a read when ``s_axi_arvalid`` is 1 and no read response is waiting, and raises ``s_axi_rvalid`` in the next cycle.
+A transfer is taken at its handshake, the edge at which its valid and ready are both 1.
+When the slave sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both 1 and no write response waiting, it raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. It takes the write at the edge that ends that cycle, where the master holds both valids, and raises ``s_axi_bvalid`` in the next cycle.
+When it sees ``s_axi_arvalid`` 1 and no read response waiting, it raises ``s_axi_arready`` for one cycle, takes the read at the edge that ends it, and raises ``s_axi_rvalid`` in the next cycle.
 Reads and writes are independent. A read accepted in the same cycle as a write to the same register returns the value from before the write.
 A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or to a read-only register, changes nothing and responds SLVERR (``2'b10``). A read of an unmapped address returns 0 with SLVERR. Every other access responds OKAY.
 
@@ -385,7 +389,7 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
    * - ``0x008``
      - ``ERROR``
      - RW1C
-     - Sticky flags. [0] ``HEADER_BAD``. [1] ``CRC_BAD``. [2] ``ABORTED``, the commit controller sent an abort. [3] ``PUSH_REFUSED``. [4] ``CORE_RESET``, a core reset happened while the register domain was running.
+     - Sticky flags. [0] ``HEADER_BAD``. [1] ``CRC_BAD``. [2] ``ABORTED``, the commit controller sent an abort. [3] ``PUSH_REFUSED``. [4] ``CORE_RESET``, the core domain entered reset while the register domain was running.
    * - ``0x010``
      - ``DESC_ADDR``
      - RW
@@ -415,6 +419,8 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
      - RO
      - [15:0] commits sent. [31:16] aborts sent. Both wrap.
 
+The fields of ``ERROR``, ``DESC_ADDR``, ``DESC_BEATS``, ``LAST_CRC``, ``LAST_IMAGE``, ``LAST_CYCLES`` and ``COUNTS`` reset to 0.
+
 ``DESC_PUSH`` is refused, with SLVERR, ``ERROR.PUSH_REFUSED`` set and nothing queued, when ``DESC_FREE`` is 0, when ``READY`` is 0, or when ``DESC_BEATS`` is too short:
 
 .. list-table::
@@ -435,7 +441,8 @@ A write with ``s_axi_wstrb`` other than ``4'b1111``, to an unmapped address, or 
 
 Both revisions may be in the field, and software can tell them apart by ``ID[7:0]``. A release 1.5 part and a release 1.4 part read the same ``ID`` and behave the same at every register, in both speed grades, so software needs no other test.
 A refused push changes no register but ``ERROR.PUSH_REFUSED`` in either revision, and the rules for ``DESC_FREE`` at 0 and ``READY`` at 0 are the same in both.
-``DESC_FREE`` falls in the cycle after an accepted push and rises two to four ``axi_clk`` cycles after the reader issues that descriptor's memory request.
+``ERROR.PUSH_REFUSED`` is set by the time the SLVERR response is valid.
+``DESC_FREE`` falls in the cycle after an accepted push and rises at the second to fourth ``axi_clk`` edge after the ``clk`` edge at which ``cm_req_valid`` rises with that descriptor's request, whether or not the memory has accepted it.
 Software may push again as soon as ``DESC_FREE`` is above 0, and the reader then starts the next image as soon as the memory accepts its request, so loads run back to back.
 
 Events from the core (header bad, CRC compared, commit, abort, descriptor issued) reach the registers within four ``axi_clk`` cycles, each exactly once.
@@ -456,8 +463,8 @@ Where requests meet
      - The bit stays set.
    * - ``DESC_PUSH`` and the reader taking a descriptor in the same cycle
      - The push is judged against ``DESC_FREE`` as registered before that cycle, so it may be refused although an entry frees in that cycle.
-   * - A push whose handshake completes after ``axi_rst_n`` falls but before the synchronized reset reaches the registers
-     - The write is taken and its descriptor is loaded, because the register logic runs until the synchronized reset arrives.
+   * - A push whose handshake completes after ``axi_rst_n`` falls but before the synchronized reset reaches the registers (at the first or second ``axi_clk`` edge that sees it low)
+     - The write is taken and answered, and its image is loaded like that of a request issued before the reset.
    * - A core reset in the cycles around a commit
      - Either every tile sends ``pe_commit`` or none does. ``COUNTS`` may or may not include that commit, because the event can be lost with the reset.
    * - Both resets together

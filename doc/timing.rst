@@ -212,7 +212,7 @@ For hold the tile takes -10 ps rather than -25 ps. At FF the tiles' registers co
 The channel between the tile and the die edge is at most 10 um, so the top adds no wire delay of note.
 
 Scan. In ``func`` the chains are idle but still timed.
-The top gives its scan ports 200 ps, the route to the farthest tile is about 450 um (about 200 ps at SS), and with the skew that is 425 ps, inside the tile's 450 ps.
+The tile gives its scan ports 200 ps. The top gives its own scan ports 200 ps and the route to the farthest tile is about 450 um (about 200 ps at SS), so with the skew about 425 ps pass before a tile's scan pin; the top's timing reads the tile's views and times these paths whole.
 In ``shift`` the top gives each port 1000 ps of the 5 ns cycle, and the tile's 1500 ps leave 475 ps for the route. The minimum delays are those of ``func`` (-10 ps for ``pe_write_ready``, +15 ps for the link, commit and abort inputs, -25 ps for the rest).
 
 Top budgets

@@ -33,7 +33,7 @@ Models
    * - Configuration memory
      - 1 MiB of beats. Takes requests when ``cm_req_ready`` is high (a percentage, or held low), returns the beats of each request in order after a programmable latency, with random idle cycles, and a fixed pause before the last beat of every request or of a chosen one. Drives random data while ``cm_rsp_valid`` is low. Reset by ``rst_n``, so no beat of an earlier request survives a core reset.
    * - AXI4-Lite master
-     - One process for each channel, so a read and a write can meet in one cycle. A write presents address and data together. Valids drop at once when ``axi_rst_n`` falls, as for a master reset by it. A write counts as taken when the readies rise, even if the valids have dropped since, because the slave takes it at the edge where it sees them.
+     - One process for each channel, so a read and a write can meet in one cycle. A write presents address and data together. Valids drop at once when ``axi_rst_n`` falls, as for a master reset by it. A write or read counts as taken only at an edge where its valids and readies are both 1 (AXI4-Lite).
    * - PE ports
      - 64 PE models with two context banks each, starting from known words. An accepted write goes to the inactive bank, and ``pe_commit`` swaps the banks. ``pe_write_ready`` is free, random (25% to 88%), one slot in eight for chosen ports, held low for chosen ports, and in random mode now and then held low for a whole tile or a few ports for up to 200 cycles.
    * - Image packer
@@ -258,6 +258,9 @@ Sign-off runs each line below once, in Verilator, with ``+period_ns=0.66667`` ad
    * - ``+test=reset_axi``
      - ``axi_rst_n`` alone for 8 ``axi_clk`` cycles, swept in the same way (from 6 before the commit), with a read of ``ID`` in the first register cycle after the reset ends, and in mid-traffic. Then eight resets with descriptor Q waiting behind request P, which the memory holds and then takes at each of the second to the ninth ``clk`` edges after the reset falls.
      - Every register cleared, a load already requested runs to its commit with no event recorded, no descriptor first requested after the third ``axi_clk`` edge of the reset, no load twice. P always loads, Q at most once. Design review (second review) row 1.
+   * - ``+test=reset_axi,reset_handshake`` (the second test)
+     - The bench drives the register channels itself. A master reset by ``axi_rst_n`` presents a push of a good image and a read of ``ID`` together and drops both when the pin falls 0 to 5 ``clk`` edges later. A master outside that reset offers a push and a read together and holds each until its handshake, with the pin falling from 13 ``clk`` edges before to 12 after the offer, so in both ``axi_clk`` phases.
+     - Without a handshake no response and no load. Every handshake answered, ``ID`` read right, a push answered OKAY loaded once and one answered SLVERR never. Withdrawn offers, pushes answered OKAY and pushes answered SLVERR each occur. Interface specification, Clocks and resets.
    * - ``+test=reset_both``
      - Both resets together, swept and in mid-traffic as above.
      - Everything cleared, ``ERROR`` 0, no load afterwards.
@@ -455,7 +458,6 @@ Decisions the specification leaves open
 * The commit figure of the interface specification (PE write ports) holds for every image that commits, so the bench times each of them from its last accepted write. An image that commits without a single write has no last write and is not timed. The write slots do not matter to the check, since withheld slots can only delay the last write.
 * For its summary the bench reads the packing rule as no PE addressed twice by any four consecutive tokens of a tile, and takes a token with no PE in its mask to break it.
 * A malformed flit is dropped alone, and the tile writes the other flits of its image. An image that must abort still makes every write that it does not drop, before the abort.
-* The slave takes a write at the edge where it sees both valids (interface specification, Registers), so a write whose readies rise after the register reset has started is counted as taken, and its descriptor may load.
 * After both resets together, ``ERROR`` reads 0, since the register domain was never running while the core was in reset.
 * The register domain enters reset on the third ``axi_clk`` edge after ``axi_rst_n`` falls, as it leaves reset on the third edge after the release, and no descriptor crosses from then on. A memory request first presented after that edge is taken as a descriptor read from a queue in reset.
 * A token count is compared with the descriptor as a whole number, so a count that matches only in 16 bits (65,535 in a nine-beat descriptor) is a bad header.
