@@ -40,8 +40,7 @@ CI_TILE_CHECKS := gate-cfg_tile gate-bad-cfg_tile equivalence-cfg_tile early-cfg
                   stage-power-checks power-table-cases \
                   check-layout-cfg_tile check-layout-cases check-tile-view check-tile-view-case
 CI_TOP_CHECKS  := gate-cfg_top equivalence-cfg_top early-cfg_top early-cfg_top_1600 check-floorplan-cfg_top check-floorplan-cases scan-shift-cfg_top \
-                  check-layout-cfg_top flat-timing flat-timing-cases clock-insertion-checks eco-trial check-stacks-sums \
-                  check-stacks-sums-case
+                  check-layout-cfg_top flat-timing flat-timing-cases clock-insertion-checks eco-trial
 .PHONY: ci-tile-built ci-top-built $(addprefix ci-,$(CI_TILE_CHECKS) $(CI_TOP_CHECKS))
 
 ci-layout: $(addprefix ci-,$(CI_TILE_CHECKS) $(CI_TOP_CHECKS))

@@ -24,8 +24,10 @@ spare-lists:
 	$(call committed_copy,$(VIEWS_OUT)/cfg_top/cfg_top_spares.csv,doc/spares_cfg_top$(OUTLINE_SUFFIX).csv,views)
 
 # RELEASE 1.5 LAYOUTS
-# The stacks outline's final DEFs must stay those of release 1.5, whose sums runs/release_1.5_final_def.sha256 holds.
-# The case is the tile's DEF with its first logic cell moved by one site (54 nm), which must fail.
+# Holds the stacks outline's final DEFs to those of release 1.5, whose sums runs/release_1.5_final_def.sha256 holds.
+# Release 1.6 (commit 545cdec) carries release 1.5's stacks layouts and runs it in make signoff and CI; the stacks top
+# laid out after it is a new layout, so neither runs it now. The case is the tile's DEF with its first logic cell moved
+# by one site (54 nm), which must fail.
 RELEASE_SUMS     := runs/release_1.5_final_def.sha256
 STACKS_SUMS_DIR  ?= $(BUILD)
 STACKS_SUMS_CASE  = $(BUILD)/stacks_sums_case

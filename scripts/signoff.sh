@@ -113,12 +113,12 @@ done
 wait
 
 # OWN CHECKS
-# Stacks: flat timing runs func at both grades, shift and capture, the IR report is at 1.25 times peak power at
-# 1.6 GHz, and the final DEFs must be release 1.5's. Rows: func at 1.5 GHz, shift and capture, and the IR report at
+# Stacks: flat timing runs func at both grades, shift and capture, and the IR report is at 1.25 times peak power at
+# 1.6 GHz. Rows: func at 1.5 GHz, shift and capture, and the IR report at
 # 1.25 times peak power at 1.5 GHz. The lists run one after the other, since flat timing alone takes 8 threads.
 stacks_checks=(scan-shift-cfg_tile scan-shift-cfg_top reset-x reset-x-netlist flat-timing ir-report check-bumps
                check-floorplan-cfg_tile check-floorplan-cfg_top check-layout-cfg_tile check-layout-cfg_top prove-reset-bypass
-               equivalence-cfg_tile equivalence-cfg_top check-tile-view check-stacks-sums)
+               equivalence-cfg_tile equivalence-cfg_top check-tile-view)
 rows_checks=(scan-shift-cfg_tile scan-shift-cfg_top reset-x-netlist flat-timing ir-report check-bumps
              check-floorplan-cfg_tile check-floorplan-cfg_top check-layout-cfg_tile check-layout-cfg_top
              equivalence-cfg_tile equivalence-cfg_top check-tile-view)
