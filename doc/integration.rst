@@ -5,7 +5,7 @@ The cluster's configuration loader is placed as one hard block, ``cfg_top``, whi
 It meets the configuration memory and the AXI4-Lite master at the south end of its spine, the 64 PEs along its west and east edges, and the supply through bumps over its whole area.
 Signal behaviour is specified in the interface note and is not repeated here.
 
-The clock figures in this note are from release 1.5's layouts (top-a4 with tile-a3), measured on the routed top as described under Clocks, and the other layout figures are from run top-37 with the tile of run tile-16, the layouts of release 1.3 at commit ``71d1e83``, unless they name another run.
+The clock figures in this note are from run top-a9 with tile-a3 (commit ``ee4faf4``), measured on the routed top as described under Clocks, and the other layout figures are from run top-37 with the tile of run tile-16, the layouts of release 1.3 at commit ``71d1e83``, unless they name another run.
 
 Changes in release 1.6
 ----------------------
@@ -66,7 +66,7 @@ Row outline
 
 The row outline's ``cfg_top`` holds eight row tiles in two rows of four, with its own logic in a spine between them.
 It meets the configuration memory and the AXI4-Lite master at the west end of its spine and the 64 PEs along its north and south edges.
-The figures in this section are from the row outline's layouts, run top-r6 (commit ``43e70bf``) with the tile of run tile-r1, unless they name another source.
+The figures in this section are from the row outline's layouts, run top-r6 (commit ``43e70bf``) with the tile of run tile-r1, whose floorplan, pins and bumps run top-r9 keeps, unless they name another source; the clock figures are from top-r9.
 Both floorplans are described in the floorplan notes (Top floorplan, Row top, and Tile floorplan, Row tile).
 
 Outline
@@ -178,7 +178,7 @@ Clocks
 ~~~~~~
 
 The clocks, their periods and their relation are those of the stacks outline's 1.5 GHz grade (Clocks), and so is the rule that every port budget counts from the mean clock arrival at the block's own registers.
-The table gives the row top's insertion delays in the same form, from ``make OUTLINE=rows clock-insertion`` at ``43e70bf`` on top-r6's ``final.def`` and ``final.spef`` with tile-r1's LEF and timing views.
+The table gives the row top's insertion delays in the same form, from ``make OUTLINE=rows clock-insertion`` at ``4d0a963`` on top-r9's ``final.def`` and ``final.spef`` with tile-r1's LEF and timing views.
 
 .. list-table::
    :header-rows: 1
@@ -190,53 +190,53 @@ The table gives the row top's insertion delays in the same form, from ``make OUT
      - Tile registers (ps)
    * - ``clk``, func
      - SS
-     - 484.9 / 501.9 / 528.1
-     - 293.3 to 329.2
-     - 476.3 to 547.4
+     - 484.2 / 503.9 / 530.7
+     - 296.0 to 320.3
+     - 481.9 to 538.4
    * - ``clk``, func
      - TT
-     - 368.6 / 382.2 / 402.4
-     - 223.9 to 250.0
-     - 360.8 to 412.5
+     - 373.6 / 388.0 / 408.6
+     - 225.7 to 244.2
+     - 364.2 to 406.7
    * - ``clk``, func
      - FF
-     - 302.9 / 314.6 / 331.6
-     - 184.6 to 204.5
-     - 294.1 to 336.4
+     - 310.4 / 322.2 / 339.6
+     - 185.7 to 201.7
+     - 296.3 to 333.6
    * - ``axi_clk``, func
      - SS
-     - 512.6 / 522.3 / 534.4
+     - 520.0 / 529.2 / 542.4
      -
      -
    * - ``axi_clk``, func
      - TT
-     - 383.3 / 390.9 / 399.6
+     - 384.7 / 391.5 / 400.6
      -
      -
    * - ``axi_clk``, func
      - FF
-     - 307.1 / 313.6 / 320.1
+     - 305.4 / 310.6 / 317.7
      -
      -
    * - ``scan_clk``, shift
      - SS
-     - 523.3 / 542.8 / 578.5
-     - 331.7 to 369.1
-     - 514.7 to 587.3
+     - 501.6 / 523.2 / 556.8
+     - 313.4 to 338.4
+     - 499.3 to 556.5
    * - ``scan_clk``, shift
      - TT
-     - 397.7 / 413.1 / 438.4
-     - 253.1 to 280.4
-     - 389.9 to 442.9
+     - 386.9 / 402.1 / 422.5
+     - 239.1 to 258.1
+     - 377.6 to 420.6
    * - ``scan_clk``, shift
      - FF
-     - 327.2 / 340.2 / 359.3
-     - 208.9 to 229.8
-     - 318.4 to 361.7
+     - 321.6 / 333.6 / 351.1
+     - 196.9 to 213.3
+     - 307.5 to 345.2
 
-The row top has 4,867 registers on ``clk`` and 348 on ``axi_clk``, spare flops included, and all 5,215 are on ``scan_clk`` in shift.
-Every tile but ``u_tile4`` has one delay cell ahead of its ``clk`` pin (Top floorplan, Row top, Clock tree).
-The tile's views give 183.0 to 218.3 ps from the pin to its registers at SS, 136.8 to 162.6 ps at TT and 109.5 to 131.9 ps at FF at these slews.
+The row top has 4,869 registers on ``clk`` and 346 on ``axi_clk``, spare flops included, and all 5,215 are on ``scan_clk`` in shift.
+Every tile has one delay cell ahead of its ``clk`` pin (Top floorplan, Row top, Clock tree), and on the global routes every tile's registers come within 7.9 ps of the core registers' mean arrival at SS.
+The tile's views give 185.8 to 218.3 ps from the pin to its registers at SS, 138.5 to 162.6 ps at TT and 110.6 to 131.9 ps at FF at these slews.
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +244,14 @@ The tile's views give 183.0 to 218.3 ps from the pin to its registers at SS, 136
    * - Pin
      - Load, SS to FF
    * - ``clk``
-     - 2.09 to 3.13 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.41 fF of wire)
+     - 2.07 to 3.11 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.39 fF of wire)
    * - ``axi_clk``
-     - 0.84 to 1.06 fF (``BUFx2_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.46 fF)
+     - 0.84 to 1.06 fF (``BUFx4_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.46 fF)
    * - ``scan_clk``
-     - 2.16 to 3.20 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.48 fF)
+     - 4.36 to 5.40 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 2.68 fF)
 
-The ``axi_clk`` registers come 20.4 ps after the ``clk`` registers at SS and 1.0 ps ahead at FF, where the stacks top's come 3.4 ps after and 8.5 ps ahead.
-The clock stage balances the two trees at SS on placement estimates (2.7 ps left in run top-r6), and the routed tree moved the register domain later.
+The ``axi_clk`` registers come 25.3 ps after the ``clk`` registers at SS and 11.6 ps ahead at FF, where the stacks top's come 60.8 ps after and 12.1 ps after.
+The clock stage balances the two trees at SS on placement estimates (0.1 ps left in run top-r9), and the routed tree moved the register domain later.
 
 Views
 ~~~~~
@@ -302,8 +302,7 @@ Open items
 
 * Release 1.6's ``make signoff`` at commit ``545cdec`` signed off ``cfg_tile_rows`` and ``cfg_top_rows``: the row cluster draws 220.8 mW at TT in the peak window (23.53 mW a tile), the top's own drop is 0.88% on VDD and 0.83% on VSS, and the top's registers at ports lie within 14.6 ps of their mean arrival on ``clk`` and 5.5 ps on ``axi_clk`` at SS. Its DRC ran on a sample of 260 of the die's 1,300 windows, and its LVS traces metal to the cells' pins without a device deck, as for the stacks outline.
 * Margins are thin. Sign-off of top-r6 (placement, slack, electrical, rebuilt, grid and routing alone) meets setup by 26.9 ps and hold by 7.3 ps (``shift`` at FF, ``cm_rsp_data`` into the skid buffer), flat timing meets hold by 8.7 ps at FF, and the row tile's sign-off meets setup by 57.3 ps and hold by 8.1 ps.
-* The register domain's mean arrival is 20.4 ps after the core domain's at SS, against 3.4 ps in the stacks top, and 1.0 ps ahead at FF (Clocks above).
-* ``u_tile4`` has no delay cell ahead of its ``clk`` pin, since one overshot, and on the global routes its registers come 10.4 ps ahead of the core registers at SS, outside the balancing's tolerance of 8 ps (Top floorplan, Row top, Clock tree).
+* The register domain's mean arrival is 25.3 ps after the core domain's at SS, against 60.8 ps in the stacks top, and 11.6 ps ahead at FF (Clocks above).
 * The bump pitch and pad opening are the power note's assumptions, as for the stacks outline.
 
 Outline
@@ -429,19 +428,19 @@ Clocks
    * - Clock
      - Period
      - Relation
-     - Load at the pin, SS to FF (run top-a4)
+     - Load at the pin, SS to FF (run top-a9)
    * - ``clk``
      - 0.66667 ns, or 0.625 ns in the 1.6 GHz grade
      - core clock
-     - 2.03 to 3.07 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.35 fF of wire)
+     - 5.10 to 6.17 fF (``BUFx24_ASAP7_75t_SL``, 1.77 to 2.84 fF, and 3.33 fF of wire)
    * - ``axi_clk``
      - 1.33333 ns, or 1.25 ns in the 1.6 GHz grade
      - divided from ``clk`` outside the block, rising edges on every second rising edge of ``clk`` at the pins
-     - 1.00 to 1.22 fF (``BUFx4_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.62 fF)
+     - 0.95 to 1.17 fF (``BUFx4_ASAP7_75t_L``, 0.38 to 0.60 fF, and 0.57 fF)
    * - ``scan_clk``
      - 5 ns
      - asynchronous to both, used only with ``test_mode`` at 1
-     - 2.07 to 3.11 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.39 fF)
+     - 2.14 to 3.18 fF (``BUFx24_ASAP7_75t_L``, 1.68 to 2.72 fF, and 0.46 fF)
 
 The clock ports have no port buffer. ``clk`` and ``axi_clk`` are timed as one synchronous pair, so the divider must keep their rising edges aligned at the pins.
 The constraints time the core clock at 666.665 ps in the 1.5 GHz grade, so that two of its cycles equal one ``axi_clk`` cycle exactly, and at 625.0 ps in the 1.6 GHz grade (Clocking and budgets, Clocks).
@@ -463,61 +462,61 @@ A tile's registers are its ``clk`` pin's arrival plus the insertion of the tile'
      - Tile registers (ps)
    * - ``clk``, func
      - SS
-     - 461.2 / 476.0 / 502.4
-     - 264.0 to 291.3
-     - 456.0 to 515.4
+     - 439.7 / 467.3 / 520.4
+     - 279.3 to 298.7
+     - 471.3 to 522.9
    * - ``clk``, func
      - TT
-     - 355.7 / 366.4 / 385.6
-     - 201.9 to 221.6
-     - 344.0 to 387.6
+     - 348.5 / 367.4 / 405.1
+     - 218.5 to 232.9
+     - 360.5 to 399.0
    * - ``clk``, func
      - FF
-     - 294.6 / 303.8 / 319.1
-     - 166.2 to 181.2
-     - 280.2 to 316.1
+     - 300.6 / 313.8 / 342.2
+     - 185.3 to 197.0
+     - 299.4 to 331.9
    * - ``axi_clk``, func
      - SS
-     - 469.5 / 479.4 / 493.0
+     - 513.6 / 528.1 / 574.0
      -
      -
    * - ``axi_clk``, func
      - TT
-     - 356.3 / 363.5 / 374.4
+     - 387.4 / 400.9 / 436.1
      -
      -
    * - ``axi_clk``, func
      - FF
-     - 289.3 / 295.3 / 304.6
+     - 313.1 / 325.9 / 354.9
      -
      -
    * - ``scan_clk``, shift
      - SS
-     - 501.9 / 518.1 / 545.0
-     - 304.7 to 333.9
-     - 496.7 to 558.0
+     - 475.7 / 504.7 / 558.4
+     - 315.3 to 336.3
+     - 507.3 to 560.5
    * - ``scan_clk``, shift
      - TT
-     - 386.9 / 398.5 / 418.3
-     - 233.1 to 254.3
-     - 375.2 to 420.3
+     - 372.8 / 392.3 / 430.5
+     - 242.7 to 258.3
+     - 384.8 to 424.4
    * - ``scan_clk``, shift
      - FF
-     - 321.0 / 330.8 / 346.7
-     - 192.5 to 208.8
-     - 306.6 to 343.7
+     - 311.6 / 331.4 / 360.7
+     - 203.0 to 215.5
+     - 317.0 to 350.4
 
-The top has 4,831 registers on ``clk`` and 348 on ``axi_clk``, spare flops included, and all 5,179 are on ``scan_clk`` in shift.
+The top has 4,817 registers on ``clk`` and 362 on ``axi_clk``, spare flops included, and all 5,179 are on ``scan_clk`` in shift.
 Every tile has one delay cell ahead of its ``clk`` pin, from the step that balances the tiles against the spine.
-Five of the transmitters' 71 leaf nets of the clock tree carry one more delay cell, where their registers stay within 15 ps after the mean (Top floorplan, Clock tree).
-The tile's views give 191.9 to 224.3 ps from the pin to its registers at SS, 142.0 to 166.1 ps at TT and 114.0 to 135.0 ps at FF at these slews.
-Against release 1.4's top the mean arrival of the top's registers is 19.4 ps earlier at SS and 11.6 ps earlier at FF.
+None of the transmitters' 67 leaf nets of the clock tree carries one more delay cell, since on none of them would its registers stay within 15 ps after the mean (Top floorplan, Clock tree). Ten leaves give the spare flops on them a buffer of their own.
+The tile's views give 191.9 to 224.4 ps from the pin to its registers at SS, 142.0 to 166.2 ps at TT and 114.0 to 135.1 ps at FF at these slews.
+Against release 1.6's layout (run top-a4) the mean arrival of the core registers is 8.7 ps earlier at SS and 10.0 ps later at FF.
 
-The ``axi_clk`` registers come 3.4 ps after the ``clk`` registers at SS and 8.5 ps ahead at FF, because the balance of the two trees is made at SS alone (Open items).
+The ``axi_clk`` registers come 60.8 ps after the ``clk`` registers at SS and 12.1 ps after at FF. The clock stage balances the two trees at SS on placement estimates, where it left the register domain 16.7 ps ahead, and the routed tree lies about 77 ps later; the cause was not found (Open items).
 In release 1.0, with the constraints' ``BUFx2_ASAP7_75t_R`` driving the pin, the mean arrival moved later by 15.7 ps on ``clk`` and 7.7 ps on ``axi_clk`` at SS, and by 7.3 and 3.5 ps at FF, because ``clk`` carries the larger load. That was not measured again since.
 The sign-off derates of 5%, early and late, leave the means within 1 ps and widen each register's window by about a tenth of its arrival.
 
-``make clock-insertion`` makes the table and reads each clock pin's load in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-a4, the same DEF as release 1.5's ``make signoff`` build) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
+``make clock-insertion`` makes the table and reads each clock pin's load in one session of the router's timer for each corner and mode, on the routed top (``final.def`` and ``final.spef`` of run top-a9) with the tile's LEF and timing view of that corner alone, the top's ``func`` or ``shift`` constraints without the driving cell and the derates, and propagated clocks (``scripts/clock_insertion.tcl``).
 On the layout of release 1.0 it gives that release's table to within 0.3 ps.
 
 Resets
@@ -722,7 +721,7 @@ Open items
 ----------
 
 * Margins are thin. In release 1.5's sign-off the top meets setup by 12.2 ps at 1.6 GHz (53.9 ps at 1.5 GHz) and hold by 1.3 ps (``shift`` at FF), and the tile by 16.5 ps (58.2 ps) and 7.2 ps, so a clock at the ports that strays from the insertion delays above comes out of these margins.
-* At FF the register domain's mean arrival is 8.5 ps ahead of the core domain's, because the layout balances the two trees at SS alone, where the register domain comes 3.4 ps after it.
+* The register domain's mean arrival is 60.8 ps after the core domain's at SS and 12.1 ps after at FF, against 3.4 ps after and 8.5 ps ahead on release 1.6's layout, since the routed tree lies about 77 ps later than the clock stage's balance on placement estimates (Clocks). Sign-off times every crossing between the two with these arrivals.
 * The bump pitch of 50 um and the pad opening of 20 um are the power note's assumptions, not a package's figures. With them the die takes four bump columns, and the last stands 50 um from the east edge, where the drop is worst.
 * There are no ATPG patterns and no fault coverage figure. Only shift through every chain is simulated, and capture is checked by timing alone.
 * Four mutants survive the testbenches of release 1.4, three at the changed top and one in the tile's control logic. Each is out of reach of the ports, one of them because revision 0x02 refuses every descriptor that it would need (Verification).

@@ -743,3 +743,91 @@ One line for each run that reached a stage worth recording. Slack is the flow's 
      - 0
      - 5,660
      - ``row_outline.rst``
+   * - top-a5
+     - top, 625 ps, with tile-a3
+     - ``2ec1700``
+     - final
+     - 3.4
+     - 0.0
+     - -6.1
+     - not kept
+     - 0
+     - not kept
+     - ``register_reset.rst``
+   * - top-r7
+     - row top, 666.7 ps, with tile-r1
+     - ``2ec1700``
+     - final
+     - 14.6
+     - 0.0
+     - 8.1
+     - not kept
+     - 0
+     - not kept
+     - ``register_reset.rst``
+   * - top-a6
+     - top, 625 ps, with tile-a3
+     - ``5ad28fb`` without the bypass step
+     - final
+     - -1.4
+     - -2.8
+     - 6.9
+     - not kept
+     - 0
+     - not kept
+     - ``register_reset.rst``
+   * - top-r8
+     - row top, 666.7 ps, with tile-r1
+     - ``5ad28fb`` without the bypass step
+     - final
+     - 10.8
+     - 0.0
+     - 8.3
+     - not kept
+     - 0
+     - not kept
+     - ``register_reset.rst``
+   * - top-a7
+     - top, 625 ps, with tile-a3
+     - ``5ad28fb``
+     - final
+     - 2.7
+     - 0.0
+     - 6.7
+     - not kept
+     - 0
+     - not kept
+     - ``register_reset.rst``
+   * - top-r9
+     - row top, 666.7 ps, with tile-r1
+     - ``5ad28fb``
+     - final
+     - 10.4
+     - 0.0
+     - 8.1
+     - 0
+     - 0
+     - 5,409
+     - ``register_reset.rst``
+   * - top-a8
+     - top, 625 ps, with tile-a3
+     - ``5ad28fb`` with two spare flops at most on a clock leaf
+     - final
+     - -4.0
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - ``register_reset.rst``
+   * - top-a9
+     - top, 625 ps, with tile-a3
+     - ``ee4faf4``
+     - final
+     - 5.7
+     - 0.0
+     - 7.6
+     - 6
+     - 0
+     - 5,550
+     - ``register_reset.rst``
