@@ -472,13 +472,14 @@ Where top-r6's first routes overflowed was not located, because the route log gi
    :width: 620
    :alt: Congestion map of the row top's global route
 
-The congestion map of top-r6's global route (``make OUTLINE=rows congestion-image``, report in ``runs/congestion_rows.txt``) gives each gcell's share of tracks taken by wires and blockages, summed over the horizontal layers (M2, M4, M6, upper panel) and the vertical layers (M3, M5, M7, lower panel), read from the database that the route stage saved after global routing.
+The congestion map of top-r9's global route (``make OUTLINE=rows congestion-image``, report in ``runs/congestion_rows.txt``) gives each gcell's share of tracks taken by wires and blockages, summed over the horizontal layers (M2, M4, M6, upper panel) and the vertical layers (M3, M5, M7, lower panel), read from the database that the route stage saved after global routing.
 Blue is empty, green half full, yellow 80% and red full; the tiles are grey, since their layers are blocked.
-Clear of the tiles, the horizontal layers reach 80% on 877 gcells, 834 of them in the 100 um at the west end, and 90% on 30, all in the west band, the most (20) at x 60 to 80 um and y 100 to 120 um, where the router's tightest area lies; the highest is 97.2%.
-East of x = 100 um the horizontal layers are 32 to 45% used on average, and no gcell reaches 90%. The vertical layers reach at most 89.2%.
+Clear of the tiles, the horizontal layers reach 80% on 944 gcells, 892 of them in the 100 um at the west end, and 90% on 15, all in the west band, the most (8) at x 60 to 80 um and y 120 to 160 um; the highest is 97.2%.
+East of x = 100 um the horizontal layers are 32 to 45% used on average, and no gcell reaches 90%. The vertical layers reach at most 94.4%, and 90% on one gcell.
+The map of top-r6, the row top of release 1.6, gave 877, 30 and 89.2% in the same places.
 The narrow yellow columns further east lie at x of about 188, 219, 312 and 436 um, the placement bands of the stations (1.5, 1.75, 2.5 and 3.5 tile columns from the west end of the rows).
 The long wires along the spine take about a fifth of M4 and M6, as in top-r2, and only the west band comes near full. We therefore judge the 76 um spine sufficient, and detailed routing ended without a violation.
-For comparison, the stacks top's map (``doc/images/congestion.png``, ``runs/congestion.txt``, run top-a4) has 2,258 gcells at or above 90% on its vertical layers, the spine's long direction, and 238 at or above 100%, all in its south part at y 60 to 160 um.
+For comparison, the stacks top's map (``doc/images/congestion.png``, ``runs/congestion.txt``, run top-a9) has 2,186 gcells at or above 90% on its vertical layers, the spine's long direction, and 294 at or above 100%, all in its south part at y 60 to 160 um (top-a4: 2,258 and 238).
 
 Results
 ~~~~~~~
