@@ -439,9 +439,9 @@ The fields of ``ERROR``, ``DESC_ADDR``, ``DESC_BEATS``, ``LAST_CRC``, ``LAST_IMA
      - 0 to 9
      - none: such a push is refused, ``DESC_FREE`` stays as it was and no memory request is made
 
+``ERROR.PUSH_REFUSED`` is set by the time the SLVERR response is valid.
 Both revisions may be in the field, and software can tell them apart by ``ID[7:0]``. A release 1.5 part and a release 1.4 part read the same ``ID`` and behave the same at every register, in both speed grades, so software needs no other test.
 A refused push changes no register but ``ERROR.PUSH_REFUSED`` in either revision, and the rules for ``DESC_FREE`` at 0 and ``READY`` at 0 are the same in both.
-``ERROR.PUSH_REFUSED`` is set by the time the SLVERR response is valid.
 ``DESC_FREE`` falls in the cycle after an accepted push and rises at the second to fourth ``axi_clk`` edge after the ``clk`` edge at which ``cm_req_valid`` rises with that descriptor's request, whether or not the memory has accepted it.
 Software may push again as soon as ``DESC_FREE`` is above 0, and the reader then starts the next image as soon as the memory accepts its request, so loads run back to back.
 
