@@ -59,38 +59,38 @@ cfg_top,bench_peak_end_ns,4387
 cfg_top,bench_peak_start_ns,765
 cfg_top,bench_peak_writes_per_port_cycle,0.9938
 cfg_top,bench_reload_cycles,194
-cfg_top,cell_area_um2,5405.72
+cfg_top,cell_area_um2,5549.69
 cfg_top,core_area_um2,111201
 cfg_top,die_area_um2,112212
 cfg_top,excepted_endpoints,10
 cfg_top,exceptions,11
-cfg_top,hold_slack_ns,0.001312
+cfg_top,hold_slack_ns,0.006056
 cfg_top,max_delays_ns,1.8
 cfg_top,period_ns,0.666665
-cfg_top,power_mw,222.018
-cfg_top,setup_slack_ns,0.053867
-cfg_top,synth_cells,19302
+cfg_top,power_mw,220.731
+cfg_top,setup_slack_ns,0.048334
+cfg_top,synth_cells,19105
 cfg_top,timed_endpoints,33484
-cfg_top,wire_length_um,455958
+cfg_top,wire_length_um,458507
 cfg_top_1600,bench_commit_cycles,6
 cfg_top_1600,bench_peak_complement_fraction,1
 cfg_top_1600,bench_peak_end_ns,4110
 cfg_top_1600,bench_peak_start_ns,716
 cfg_top_1600,bench_peak_writes_per_port_cycle,0.9938
 cfg_top_1600,bench_reload_cycles,194
-cfg_top_1600,cell_area_um2,5405.72
+cfg_top_1600,cell_area_um2,5549.69
 cfg_top_1600,core_area_um2,111201
 cfg_top_1600,die_area_um2,112212
 cfg_top_1600,excepted_endpoints,10
 cfg_top_1600,exceptions,11
-cfg_top_1600,hold_slack_ns,0.001312
+cfg_top_1600,hold_slack_ns,0.006056
 cfg_top_1600,max_delays_ns,1.8
 cfg_top_1600,period_ns,0.625
-cfg_top_1600,power_mw,236.944
-cfg_top_1600,setup_slack_ns,0.012202
-cfg_top_1600,synth_cells,19302
+cfg_top_1600,power_mw,235.571
+cfg_top_1600,setup_slack_ns,0.006669
+cfg_top_1600,synth_cells,19105
 cfg_top_1600,timed_endpoints,33484
-cfg_top_1600,wire_length_um,455958
+cfg_top_1600,wire_length_um,458507
 cfg_top_eco,bench_commit_cycles,6
 cfg_top_eco,bench_peak_complement_fraction,1
 cfg_top_eco,bench_peak_end_ns,4387
@@ -116,16 +116,16 @@ cfg_top_rows,bench_peak_end_ns,4387
 cfg_top_rows,bench_peak_start_ns,765
 cfg_top_rows,bench_peak_writes_per_port_cycle,0.9938
 cfg_top_rows,bench_reload_cycles,194
-cfg_top_rows,cell_area_um2,5659.65
+cfg_top_rows,cell_area_um2,5409.09
 cfg_top_rows,core_area_um2,125412
 cfg_top_rows,die_area_um2,126274
 cfg_top_rows,excepted_endpoints,10
 cfg_top_rows,exceptions,11
-cfg_top_rows,hold_slack_ns,0.007343
+cfg_top_rows,hold_slack_ns,0.005126
 cfg_top_rows,max_delays_ns,1.8
 cfg_top_rows,period_ns,0.666665
-cfg_top_rows,power_mw,220.772
-cfg_top_rows,setup_slack_ns,0.026921
-cfg_top_rows,synth_cells,19302
+cfg_top_rows,power_mw,219.805
+cfg_top_rows,setup_slack_ns,0.013367
+cfg_top_rows,synth_cells,19105
 cfg_top_rows,timed_endpoints,33556
-cfg_top_rows,wire_length_um,457231
+cfg_top_rows,wire_length_um,458534
