@@ -53,6 +53,14 @@ Checks in every run
 * At each idle point ``COUNTS``, ``ERROR``, ``LAST_CRC``, ``LAST_IMAGE`` and ``STATUS`` match what the loads pushed since the last reset must leave.
 * A watchdog fails a run that stops making progress.
 
+Register reset handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.6 the register slave takes a transfer only at its handshake and holds its readies at 0 while the register reset is asserted (interface specification, Clocks and resets).
+The AXI4-Lite master model counts a transfer only at a handshake, and the run ``+test=reset_axi,reset_handshake`` adds the test ``reset_handshake`` (Runs).
+``tb/bench_axi.svh``, ``tb/bench_resets.svh``, ``tb/cfg_top_tb.sv``, the make include's run list and the top's design files changed for them; every other testbench file and the tiles' design files stay locked and unchanged.
+On the RTL before the change ``reset_handshake`` fails with 10 errors and ``reset_axi`` with 4, and on the RTL after it every run passes (``runs/register_reset.rst``).
+
 Release 1.6
 ~~~~~~~~~~~
 
