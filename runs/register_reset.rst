@@ -136,3 +136,11 @@ The clock stage balances the two trees on placement estimates, and on top-a9 it 
 16.7 ps ahead there (9 delay cells at the ``axi_clk`` port); the routed tree then lies about 77 ps later. On top-a7,
 before the spare flops' buffers, the register domain was 54.0 ps after at SS. The cause of the shift after the
 clock stage was not found.
+
+What was read on top-a9 after the run: the core registers on port paths have a mean arrival of 532.9 ps at SS after
+the clock stage (placement estimates, ``cts_port_registers.rpt``) and 501.0 ps on the routed top
+(``final_port_registers.rpt``), so the core tree came about 32 ps earlier once routed, while the register domain's
+tree takes much of its delay from the nine cells at its port. The core tree's root buffer ``clkbuf_0_clk`` is a
+``BUFx24_ASAP7_75t_SL`` placed 10.5 um from the ``clk`` pin in the final layout, where the clock stage builds it as
+``BUFx24_ASAP7_75t_L``. Which step swapped and moved it, and how much of the shift each part accounts for, was not
+measured.
