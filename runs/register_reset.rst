@@ -109,7 +109,18 @@ Slack is the flow's own after routing (625 ps for the stacks top, 666.7 ps for t
        8, ``func`` at 1.6 GHz +9.1 ps setup, ``shift`` +6.3 ps hold at FF) and the metal-only trial pass. Sign-off:
        setup +48.3 ps at 1.5 GHz and +6.7 ps at 1.6 GHz, hold +6.1 ps.
 
-The layouts are top-a9 and top-r9. On them the register domain's clock arrives later against the core's than on
+The layouts are top-a9 and top-r9. A CI trial from a clean clone of ``4e6522d``, with no environment but ``PATH`` and
+an empty ``HOME``, passed in 601 s, and the four final DEFs it built (both tiles, both tops) have the same sums as those
+that ``make signoff`` judged at ``4d0a963``:
+
+::
+
+  8855bf16e077ad47...  cfg_tile/flow/final.def        (release 1.5's)
+  f7f3c9a214546927...  cfg_top/flow/final.def         (top-a9)
+  9482b0da18db4eed...  rows/cfg_tile/flow/final.def   (release 1.6's)
+  75aa02b0860defc9...  rows/cfg_top/flow/final.def    (top-r9)
+
+On them the register domain's clock arrives later against the core's than on
 release 1.6's layouts, by these means over each domain's registers at SS and FF from ``make clock-insertion`` (the
 integration notes' tables):
 
