@@ -339,6 +339,7 @@ The simulator times are the wall time of each run with ``make bench``, which com
      - about 10.7 s of wall time
 
 The ``lane_reset`` row was measured later than the others, on the testbench that adds it, where one pass of all twelve runs took 33.1 s in Verilator.
+With ``reset_handshake`` after ``reset_axi`` (commit ``1663509``) three passes of all twelve runs took 38.1 to 38.5 s in Verilator on an idle machine, ``reset_axi,reset_handshake`` 6.8 s of it.
 
 Coverage, mutants and the gate-level runs below come from the whole sign-off runs of release 1.5's ``make signoff`` at commit ``b25334b`` (``runs/make_signoff.rst``), on the testbench of revision 0x02 and the RTL that carries it, at both grades. Each grade's configuration drew the same mutants and gave the same figures. Release 1.4's and 1.3's figures are kept below them.
 
