@@ -464,7 +464,7 @@ Where requests meet
    * - ``DESC_PUSH`` and the reader taking a descriptor in the same cycle
      - The push is judged against ``DESC_FREE`` as registered before that cycle, so it may be refused although an entry frees in that cycle.
    * - A push whose handshake completes after ``axi_rst_n`` falls but before the synchronized reset reaches the registers (at the first or second ``axi_clk`` edge that sees it low)
-     - The write is taken and answered, and its image is loaded like that of a request issued before the reset.
+     - The write is taken and answered, and its descriptor is queued like any other. Its image loads if ``cm_req_valid`` rises with its request by the third edge, which the reader does when the queue held nothing else, no request waited for the memory and fewer than two were outstanding. Otherwise the reset clears it with the queue.
    * - A core reset in the cycles around a commit
      - Either every tile sends ``pe_commit`` or none does. ``COUNTS`` may or may not include that commit, because the event can be lost with the reset.
    * - Both resets together
